@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+The specification was reviewed before design work by readers who had no part
+in it and had only the requirements and the specification. They worked
+concrete cases through it and reported faults they could show. A second
+review of the reset scheme added R12. The specification has been corrected
+where a fix is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - The map registers are gated by their write enables and have a
+       synchronous reset. Without a write during ``rst_n`` they get no clock
+       edge, so they keep their power-up values (X in four-state simulation,
+       which makes ``byp_sel`` X), and a core reset in mid-traffic leaves the
+       programmed maps in place.
+     - A clock gate in front of a register with a reset value is also
+       enabled during reset.
+     - Four-state simulation after reset. ``+test=core_reset`` programs the
+       maps, asserts ``rst_n`` alone and checks that PHVs then pass
+       unchanged.
+   * - R2
+     - serious
+     - ``par_ready`` had the same synchronous reset as its skid. At the first
+       edge after ``rst_n`` falls the ready is still 1, the parser completes
+       a transfer, and the skid's reset then loses that PHV. ``tm_ready``
+       alike.
+     - The readies are ANDed with a clock-aligned reset enable that falls
+       one cycle before the skids reset and rises only after every register
+       up to the tiles has left reset.
+     - ``+test=core_reset`` asserts that valid and ready are never both 1 at
+       an edge where the head is in reset, and scores accepted PHVs against
+       delivered or discarded ones.
+   * - R3
+     - serious
+     - A core reset in mid-access clears the core side's acknowledge after a
+       pulse that the ``reg_clk`` side can still catch. The requester drops
+       ``reg_req``, the core side leaves reset, still sees the synchronized
+       request and runs the access again. The second acknowledge is taken for
+       the next request, so every later read returns the previous access's
+       data.
+     - The core side's handshake flags are reset by ``reg_rst_n``,
+       synchronized into ``clk``, and not by ``rst_n``. A finished access is
+       not repeated, and one not yet carried out is carried out once after
+       the reset.
+     - ``+test=reset_during_access`` asserts ``rst_n`` at each ``clk``
+       cycle of an access over the ``reg_clk`` phases, and requires one
+       ``reg_ack`` per ``reg_req``, none while the request is low, and read
+       data equal to the model's.
+   * - R4
+     - serious
+     - Crossings were bounded with ``set_max_delay -datapath_only``, which
+       the timer rejects. The constraints then stop in sign-off and layout,
+       and synthesis drops the line and times ``reg_clk`` to ``clk`` paths
+       as synchronous.
+     - Each crossing and asynchronous input has ``set_max_delay
+       -ignore_clock_latency`` of at most 1.4 ns with ``set_false_path
+       -hold``, each with its reason.
+     - ``signoff run --early`` at the top in both modes. A check that the
+       synthesis log has no dropped constraint.
+   * - R5
+     - serious
+     - Read data crossed straight from a ``clk`` register to ``reg_rdata``,
+       and the address and write data straight from the ports into ``clk``
+       registers. The 2 ns port budget alone exceeds the 1.4 ns crossing
+       bound, which leaves about -640 ps of slack.
+     - Every ``reg_*`` port meets a ``reg_clk`` register, and ``reg_rdata``
+       is loaded on ``reg_clk`` once the synchronized done arrives, before
+       ``reg_ack`` rises. Every crossing is from register to register.
+     - The timing group and the crossing check of ``signoff run`` at the
+       top. ``+test=map_writes`` writes and reads back a tile's maps.
+   * - R6
+     - serious
+     - The tail's deparser valid flags were gated by thread, so each was
+       reloaded every second cycle and a PHV was offered for two cycles. A
+       testbench counting valid cycles would even report 1,350 Mpps per
+       thread.
+     - Valid flags are never gated. The tail's two valid flags load every
+       cycle, and only the data bits are gated by their thread's valid.
+     - ``+test=idle_backpressure`` sends one ingress PHV between idle slots
+       and checks one cycle of ``dep_ing_valid``. ``+test=workload`` counts
+       unique PHVs, not valid cycles.
+   * - R7
+     - serious
+     - The tile's IR budget (then 1.7%) could not hold for a copy under one
+       bump column and two bump rows, where its single bump of one rail sits
+       at a corner. A 2-D estimate of an M5 and M6 grid fed there gives 2.5%
+       with half of every M5 and M6 track on power, and 2.3% with all of
+       them.
+     - The die is 135 um tall with the tiles' south edges at 20 um, so three
+       bump rows fall on every tile and the scarcer rail's single bump is at
+       mid-height. The 2.4% budget is split as 1.8% tile and 0.6% top, since
+       the top has about 45 bumps and M8 and M9 free for power.
+     - IR runs of the tile at each distinct bump alignment with the virus
+       activity, keeping the worst, and of the top, with the script that
+       adds the two drops.
+   * - R8
+     - serious
+     - A tile that meets 60 ps of skew can still fail the sign-off check
+       that holds port registers to 37 ps of the mean arrival. The ``opd``
+       registers at the far north edge, behind gates, could be 51 ps late.
+     - Port registers are aimed at 30 ps of their clock's mean arrival at
+       both levels, and the head's and tail's registers at 60 ps of each
+       other.
+     - The timing group (clocks) after the clock tree at each level, and the
+       skew script that lists each port register's offset.
+   * - R9
+     - minor
+     - The tile outline (78 by 109 um) did not follow from the cell area
+       then given (4,600 um2 over 0.60 gives 74 by 104 um), so the tile
+       would sit at 54% utilization.
+     - The outline is derived from the final cell area with taps, the clock
+       tree and repair buffers (about 5,000 um2, 77 by 108 um) and is set
+       from the first placement.
+     - The floorplan check in CI (utilization, aspect).
+   * - R10
+     - minor
+     - A register-to-register budget of 700 ps left out setup time, the full
+       5% late derate on the data path, and the derate on the unshared
+       clock path.
+     - The budget is about 620 ps. The path estimates still fit.
+     - The timing group after routing, at SS with derates.
+   * - R11
+     - not adopted
+     - The specification's cell ceilings (74,000 per tile, 48,000 at the
+       top) are twice the estimates, so the size check would pass a tile
+       far above 37,000 cells.
+     - None. The requirements give estimates, not limits, and synthesis
+       settings alone move a count by half. The size is set by
+       ``NUM_COLUMNS`` toward 37,000, and the README reports the synthesized
+       and placed counts against 37,000 and 24,000.
+     - The first synthesis's cell count, recorded against the estimates in
+       a run record.
+   * - R12
+     - serious
+     - Resets assert asynchronously into synchronous logic and into
+       neighbours that keep running. ``rst_n`` falling just before a
+       ``clk`` edge changes ``par_ready`` and ``tm_ready`` inside the
+       neighbours' setup window, and the ``dep_*_valid`` flops see their D
+       input change at the edge. The register port's taken flag can miss
+       the reset while the ``cfg_valid`` flop sees it, so an access is
+       lost. ``reg_rst_n`` has the same hazards on ``reg_clk``.
+     - Every synchronizer output passes through two more flops before use,
+       so assertion is aligned to the clock as well as release. The readies
+       fall one cycle before the skids reset.
+     - ``+test=async_reset``, which drops each reset at points across the
+       clock period, and the reset runs ``+test=core_reset``,
+       ``+test=reg_reset`` and ``+test=reset_during_access``.
