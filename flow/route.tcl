@@ -1,0 +1,32 @@
+# Global and detailed routing, antennas, fill
+
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(IN_DB)
+load_constraints 1
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers {M2 M3}
+
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set reports $::env(REPORT_DIR)
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 6}]
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+report_wns > $reports/grt_summary.rpt
+report_tns >> $reports/grt_summary.rpt
+report_worst_slack -min >> $reports/grt_summary.rpt
+write_db $::env(OUT_DIR)/grt.odb
+
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DIR)/final.def
+write_verilog $::env(OUT_DIR)/final.v

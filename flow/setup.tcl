@@ -1,0 +1,37 @@
+# Libraries, wire values and the level's netlist, shared by every stage
+
+set platform $::env(PLATFORM_DIR)
+set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach lef [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}] {
+  read_lef $lef
+}
+
+foreach group {AO_LVT_@_nldm_211120.lib.gz INVBUF_LVT_@_nldm_220122.lib.gz OA_LVT_@_nldm_211120.lib.gz
+               SEQ_LVT_@_nldm_220123.lib SIMPLE_LVT_@_nldm_211120.lib.gz} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list @ $corner] $group]
+}
+foreach lib [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}] {
+  read_liberty [string map [list @ $corner] $lib]
+}
+
+proc load_netlist {} {
+  read_verilog $::env(NETLIST)
+  link_design $::env(LEVEL)
+}
+
+# After the clock tree, port delays count from the registers' mean clock arrival, which the
+# constraints take from the propagated clocks
+proc load_constraints {{tree_built 0}} {
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Weak cells and the flops without a scan twin stay out of every repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* ICG*}

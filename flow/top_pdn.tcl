@@ -1,0 +1,98 @@
+# Top power grid: rails and M5/M6 straps for the top's own cells, M7 straps over the tiles' M6 pins,
+# an M8 mesh, and M9 only inside the bump landing squares
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach {layer setting offset} [list M5 $top_m5 0.3 M6 $top_m6 0.513 M7 $top_m7 0.2 M8 $top_m8 0.5 M9 $top_m9 0.5] {
+  lassign $setting width spacing pitch
+  add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default cut pitch between M6 and M7 breaks the via spacing rule
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9}
+
+# Tiles: their M6 straps are their supply pins, joined to the M7 straps above
+define_pdn_grid -name tiles -macro -instances {u_tile_.*} -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# M9 stays only inside the landing squares of its own net, with the M8-M9 vias under it
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [die_box]
+set squares [dict create VDD {} VSS {}]
+set bumps 0
+for {set column 0} {$bump_first + $column * $bump_pitch < [lindex $die 2]} {incr column} {
+  for {set row 0} {$bump_first + $row * $bump_pitch < [lindex $die 3]} {incr row} {
+    set x [expr {$bump_first + $column * $bump_pitch}]
+    set y [expr {$bump_first + $row * $bump_pitch}]
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set half [expr {$bump_size / 2.0}]
+    dict lappend squares $net [list [expr {max($x - $half, 0)}] [expr {max($y - $half, 0)}] \
+      [expr {min($x + $half, [lindex $die 2])}] [expr {min($y + $half, [lindex $die 3])}]]
+    incr bumps
+  }
+}
+puts "bumps: $bumps landing squares"
+
+set kept 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M9"} {
+          continue
+        }
+        set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set inside 0
+        foreach square [dict get $squares $net_name] {
+          lassign $square x1 y1 x2 y2
+          if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          odb::dbSBox_destroy $box
+        }
+        continue
+      }
+      if {[[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set bx1 [expr {[$box xMin] / double($dbu)}]
+      set by1 [expr {[$box yMin] / double($dbu)}]
+      set bx2 [expr {[$box xMax] / double($dbu)}]
+      set by2 [expr {[$box yMax] / double($dbu)}]
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      foreach square [dict get $squares $net_name] {
+        lassign $square x1 y1 x2 y2
+        set ix1 [expr {max($bx1, $x1)}]
+        set iy1 [expr {max($by1, $y1)}]
+        set ix2 [expr {min($bx2, $x2)}]
+        set iy2 [expr {min($by2, $y2)}]
+        if {$ix2 - $ix1 > 0.5 && $iy2 - $iy1 > 0.5} {
+          odb::dbSBox_create $swire $layer [expr {round($ix1 * $dbu)}] [expr {round($iy1 * $dbu)}] \
+            [expr {round($ix2 * $dbu)}] [expr {round($iy2 * $dbu)}] $shape
+          incr kept
+        }
+      }
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+puts "bumps: $kept M9 pieces inside the landing squares"

@@ -1,0 +1,26 @@
+# Floorplan and grid settings of the top
+
+# Row of tiles: head region west, tail region east, channels between tiles
+set top_head_width 40.0
+set top_tail_width 35.0
+set top_channel 6.0
+set top_tile_south 20.0
+set top_north_margin 6.0
+set top_least_height 135.0
+set top_margin 1.08
+# Tile origins stay on a common multiple of the M4/M5 (0.048) and M6/M7 (0.064) track pitches
+set top_tile_grid 0.192
+
+# Bumps: 50 um pitch from 25 um, 20 um M9 landing squares, VDD where column + row is even
+set bump_pitch 50.0
+set bump_first 25.0
+set bump_size 20.0
+
+# Grid straps (width, spacing between VDD and VSS, pitch)
+set top_m5 {0.12 0.072 5.4}
+set top_m6 {0.288 0.096 5.4}
+set top_m7 {0.544 0.128 2.88}
+set top_m8 {1.6 0.4 4.0}
+set top_m9 {1.6 0.4 4.0}
+
+set tap_distance 25

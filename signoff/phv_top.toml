@@ -1,0 +1,76 @@
+include = "signoff/phv_top.limits.toml"
+design = "designs/phv_top.json"
+
+[files]
+synth = "build/phv_top/synth.v"
+def = "build/phv_top/final.def"
+gds = "build/phv_top/final.gds"
+
+[[macro]]
+name = "phv_tile"
+lef = "build/phv_tile/views/phv_tile.lef"
+gds = "build/phv_tile/final.gds"
+lib = { slow = "build/phv_tile/views/phv_tile_SS.lib", typical = "build/phv_tile/views/phv_tile_TT.lib", fast = "build/phv_tile/views/phv_tile_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/phv_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/phv_top.sdc"]
+
+# Shift-mode budgets of the functional ports, as in func
+[[timing.port]]
+name = ["par_*", "tm_*", "dep_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.3334]
+output_ns = [0.0, 0.3334]
+
+[[timing.port]]
+name = ["pay_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.2593]
+output_ns = [0.0, 0.2593]
+
+[[timing.port]]
+name = ["opd_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.2963]
+
+[[timing.port]]
+name = ["res_*", "byp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.3704]
+output_ns = [0.0, 0.3704]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan ports
+[[timing.port]]
+name = ["scan_in[174]", "scan_out[174]"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.0741]
+output_ns = [0.0, 0.0741]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
