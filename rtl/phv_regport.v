@@ -54,7 +54,7 @@ reg  done;
 reg  overlapped;
 reg  [4:0] wait_count;
 reg  [31:0] read_data;
-reg  [223:0] return_data;
+reg  [41:0]  return_data;
 
 // Request capture (reg_clk)
 // A new request is held back until the done flag of the previous one has dropped, so a late done
@@ -150,15 +150,27 @@ wire       info_read = (address == 16'h0000) & ~write_enable;
 // Read data
 // Tiles drive cfg_rdata only in the cycle after a read, so the way back is an OR chain with one
 // stage beside each tile from 1 to 7, and read_data gathers whatever arrives until the next issue.
+// A tile's map words use bits 8 and 4:0 alone, and the other bits are tied low inside the tile, so
+// only those six bits travel back.
+wire [47:0] tile_fields;
+genvar source;
+generate
+  for (source = 0; source < 8; source = source + 1) begin : fields
+    assign tile_fields[6 * source +: 6] = {cfg_rdata[32 * source + 8], cfg_rdata[32 * source +: 5]};
+  end
+endgenerate
+
 always @(posedge clk) begin
-  return_data <= {32'd0, return_data[223:32]} | cfg_rdata[255:32];
+  return_data <= {6'd0, return_data[41:6]} | tile_fields[47:6];
 end
+
+wire [5:0] arriving = return_data[5:0] | tile_fields[5:0];
 
 always @(posedge clk) begin
   if (issue)
     read_data <= INFO & {32{info_read}};
   else
-    read_data <= read_data | return_data[31:0] | cfg_rdata[31:0];
+    read_data <= read_data | {23'd0, arriving[5], 3'd0, arriving[4:0]};
 end
 
 // Configuration bus stages
