@@ -74,7 +74,8 @@ $(TOP)/synth.v: $(TOP)/synth.stamp $(TILE_VIEW_SS) $(TILE)/views/phv_tile.lef
 # Top: floorplan, tiles in a row, pins, taps, scan flops, grid
 $(TOP)/floorplan.stamp: $(LAYOUT_SCRIPTS) flow/top_settings.tcl flow/top_floorplan.tcl flow/top_pdn.tcl constraints/phv_top.sdc FORCE
 	$(stamp)
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp $(TILE)/views/phv_tile.lef
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp $(TILE)/views/phv_tile.lef \
+                      $(TILE)/views/phv_tile_TT.lib $(TILE)/views/phv_tile_FF.lib
 	LEVEL=phv_top NETLIST=$< SDC=constraints/phv_top.sdc OUT_DB=$@ \
 	MACRO_LEFS=$(TILE)/views/phv_tile.lef MACRO_LIBS='$(TILE)/views/phv_tile_@.lib' \
 	$(call layout,flow/top_floorplan.tcl,$(TOP)/floorplan.log)
@@ -95,8 +96,10 @@ clean:
 # Project checks
 .PHONY: check-floorplan ci
 DEF ?= $(BUILD)/$(LEVEL)/place.def
+# Placed tile: the tree and repair buffers still to come; final: 60% within 3 points
+UTILIZATION_RANGE ?= 50 65
 check-floorplan:
-	LEVEL=$(LEVEL) IN_DEF=$(DEF) UTILIZATION_RANGE="55 65" MACRO_LEFS="$(if $(filter phv_top,$(LEVEL)),$(TILE)/views/phv_tile.lef)" \
+	LEVEL=$(LEVEL) IN_DEF=$(DEF) UTILIZATION_RANGE="$(UTILIZATION_RANGE)" MACRO_LEFS="$(if $(filter phv_top,$(LEVEL)),$(TILE)/views/phv_tile.lef)" \
 	openroad -exit -no_splash checks/floorplan_check.tcl 2>&1 | grep -vE '^\[INFO|^$$' ; test $${PIPESTATUS[0]} -eq 0
 
 ci:

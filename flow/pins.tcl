@@ -30,7 +30,9 @@ proc spread_pins {ports layer side low high {blocked {}}} {
   foreach port $ports {
     set want [expr {$low + ($index + 0.5) * $step}]
     set track [expr {round(($want - $offset) / $pitch)}]
+    set free 0
     for {set tries 0} {$tries < 400} {incr tries} {
+      set free 0
       foreach candidate [list [expr {$track + $tries}] [expr {$track - $tries}]] {
         set place [expr {$offset + $candidate * $pitch}]
         if {$place < $low || $place > $high} {

@@ -5,6 +5,7 @@ read_db $::env(IN_DB)
 load_constraints
 
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.68}]
+buffer_ports -inputs -outputs
 global_placement -timing_driven -density $density -random_seed 1
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -85,6 +85,17 @@ if {[info exists ::env(SCAN_FIRST_BIT)]} {
   set port_index $::env(SCAN_FIRST_BIT)
 }
 
+# Every scan port gets a buffer of its own, as every other port does in placement
+proc port_buffer {name input output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set base [string map {[ _ ] ""} $name]
+  set buffer [odb::dbInst_create $block $master "${base}_buffer"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -93,10 +104,14 @@ proc port_net {name} {
   }
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${name}_net"]
+    set base [string map {[ _ ] ""} $name]
+    set net [odb::dbNet_create $block "${base}_port"]
     $bterm connect $net
   }
-  return $net
+  set base [string map {[ _ ] ""} $name]
+  set inner [odb::dbNet_create $block "${base}_inner"]
+  port_buffer $name $net $inner
+  return $inner
 }
 
 # A scan output port takes the last flop's QN net in place of its tie cell
@@ -116,7 +131,10 @@ proc drive_port {name net} {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect $net
+  set base [string map {[ _ ] ""} $name]
+  set outer [odb::dbNet_create $block "${base}_port"]
+  $bterm connect $outer
+  port_buffer $name $net $outer
 }
 
 proc output_net {inst} {

@@ -4,7 +4,7 @@
 set tile_utilization 0.60
 set tile_aspect 1.4
 # Final cell area over synthesized area: scan flops, taps, clock tree and repair buffers
-set tile_area_growth 1.14
+set tile_area_growth 1.36
 set tile_margin_x 1.08
 set tile_margin_y 1.08
 
