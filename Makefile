@@ -5,6 +5,7 @@ THREADS ?= 8
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= /opt/eda/bin/python
 export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR
 
@@ -19,12 +20,14 @@ RTL_COMMON := rtl/phv_config.vh
 TILE := $(BUILD)/phv_tile
 TOP  := $(BUILD)/phv_top
 
-.PHONY: all tile top synth place views clean FORCE
-all: place
+.PHONY: all tile top synth place route gds views clean FORCE
+all: gds
 synth: $(TILE)/synth.v $(TOP)/synth.v
 place: $(TILE)/place.odb $(TOP)/place.odb
-tile: $(TILE)/place.odb
-top: $(TOP)/place.odb
+route: $(TILE)/route.odb $(TOP)/route.odb
+gds: $(TILE)/final.gds $(TOP)/final.gds
+tile: $(TILE)/final.gds
+top: $(TOP)/final.gds
 views: $(TILE)/views/phv_tile.lef $(TILE)/views/phv_tile_SS.lib $(TILE)/views/phv_tile_TT.lib $(TILE)/views/phv_tile_FF.lib
 
 stamp = @flow/stamp.sh $@ $(filter-out FORCE,$^)
@@ -54,28 +57,49 @@ $(TILE)/place.odb: $(TILE)/floorplan.odb $(TILE)/place.stamp
 
 $(TILE)/place.def $(TILE)/place.v: $(TILE)/place.odb ;
 
+# Tile: clock tree and repair, routing, GDS
+$(TILE)/cts.stamp: flow/setup.tcl flow/cts.tcl constraints/phv_tile.sdc FORCE
+	$(stamp)
+$(TILE)/cts.odb: $(TILE)/place.odb $(TILE)/cts.stamp
+	LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TILE)/reports \
+	$(call layout,flow/cts.tcl,$(TILE)/cts.log)
+$(TILE)/route.stamp: flow/setup.tcl flow/route.tcl constraints/phv_tile.sdc FORCE
+	$(stamp)
+$(TILE)/route.odb: $(TILE)/cts.odb $(TILE)/route.stamp
+	LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$< OUT_DB=$@ OUT_DIR=$(TILE) REPORT_DIR=$(TILE)/reports \
+	TOP_ROUTING_LAYER=M6 $(call layout,flow/route.tcl,$(TILE)/route.log)
+$(TILE)/final.def $(TILE)/final.v: $(TILE)/route.odb ;
+$(TILE)/final.gds: $(TILE)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(TILE)/gds.log 2>&1 || (tail -20 $(TILE)/gds.log; exit 1)
+
 # Tile: abstract and timing views, one session for each corner
-$(TILE)/views/phv_tile.lef: $(TILE)/place.odb flow/views.tcl
+$(TILE)/views/phv_tile.lef: $(TILE)/route.odb flow/views.tcl
 	mkdir -p $(TILE)/views
 	LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$< OUT_LEF=$@ PHV_NO_DRIVERS=1 CORNER=SS \
 	$(call layout,flow/views.tcl,$(TILE)/views/lef.log)
-$(TILE)/views/phv_tile_%.lib: $(TILE)/place.odb flow/views.tcl
+$(TILE)/views/phv_tile_%.lib: $(TILE)/route.odb flow/views.tcl
 	mkdir -p $(TILE)/views
 	LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$< OUT_LIB=$@ PHV_NO_DRIVERS=1 CORNER=$* \
 	$(call layout,flow/views.tcl,$(TILE)/views/lib_$*.log)
 
 # Top: synthesis on the tile's slow view
+# The top follows the content of the tile's views, so a rerun of the tile that leaves them as they
+# were does not rebuild it.
 TILE_VIEW_SS := $(TILE)/views/phv_tile_SS.lib
+TILE_VIEWS := $(TILE)/views/phv_tile.lef $(TILE)/views/phv_tile_SS.lib $(TILE)/views/phv_tile_TT.lib $(TILE)/views/phv_tile_FF.lib
+$(TOP)/tile_views.stamp: $(TILE_VIEWS) FORCE
+	$(stamp)
+$(TOP)/tile_gds.stamp: $(TILE)/final.gds FORCE
+	$(stamp)
 $(TOP)/synth.stamp: $(TOP_RTL) $(RTL_COMMON) constraints/phv_top.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
-$(TOP)/synth.v: $(TOP)/synth.stamp $(TILE_VIEW_SS) $(TILE)/views/phv_tile.lef
+$(TOP)/synth.v: $(TOP)/synth.stamp $(TOP)/tile_views.stamp
 	$(call synthesize,phv_top,$(filter-out rtl/phv_tile.v,$(TOP_RTL)),constraints/phv_top.sdc,$@,$(TILE_VIEW_SS),$(TILE)/views/phv_tile.lef)
 
 # Top: floorplan, tiles in a row, pins, taps, scan flops, grid
 $(TOP)/floorplan.stamp: $(LAYOUT_SCRIPTS) flow/top_settings.tcl flow/top_floorplan.tcl flow/top_pdn.tcl constraints/phv_top.sdc FORCE
 	$(stamp)
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp $(TILE)/views/phv_tile.lef \
-                      $(TILE)/views/phv_tile_TT.lib $(TILE)/views/phv_tile_FF.lib
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp $(TOP)/tile_views.stamp
 	LEVEL=phv_top NETLIST=$< SDC=constraints/phv_top.sdc OUT_DB=$@ \
 	MACRO_LEFS=$(TILE)/views/phv_tile.lef MACRO_LIBS='$(TILE)/views/phv_tile_@.lib' \
 	$(call layout,flow/top_floorplan.tcl,$(TOP)/floorplan.log)
@@ -89,6 +113,22 @@ $(TOP)/place.odb: $(TOP)/floorplan.odb $(TOP)/place.stamp
 	OUT_NETLIST=$(TOP)/place.v REPORT_DIR=$(TOP)/reports SCAN_CHAINS="clk 14 reg_clk 1" SCAN_FIRST_BIT=160 \
 	MACRO_LEFS=$(TILE)/views/phv_tile.lef MACRO_LIBS='$(TILE)/views/phv_tile_@.lib' \
 	$(call layout,flow/place.tcl,$(TOP)/place.log)
+
+# Top: clock tree and repair, routing, GDS
+TOP_VIEWS = MACRO_LEFS=$(TILE)/views/phv_tile.lef MACRO_LIBS='$(TILE)/views/phv_tile_@.lib'
+$(TOP)/cts.stamp: flow/setup.tcl flow/cts.tcl constraints/phv_top.sdc FORCE
+	$(stamp)
+$(TOP)/cts.odb: $(TOP)/place.odb $(TOP)/cts.stamp
+	LEVEL=phv_top SDC=constraints/phv_top.sdc IN_DB=$< OUT_DB=$@ REPORT_DIR=$(TOP)/reports $(TOP_VIEWS) \
+	$(call layout,flow/cts.tcl,$(TOP)/cts.log)
+$(TOP)/route.stamp: flow/setup.tcl flow/route.tcl constraints/phv_top.sdc FORCE
+	$(stamp)
+$(TOP)/route.odb: $(TOP)/cts.odb $(TOP)/route.stamp
+	LEVEL=phv_top SDC=constraints/phv_top.sdc IN_DB=$< OUT_DB=$@ OUT_DIR=$(TOP) REPORT_DIR=$(TOP)/reports $(TOP_VIEWS) \
+	TOP_ROUTING_LAYER=M7 $(call layout,flow/route.tcl,$(TOP)/route.log)
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/route.odb ;
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/tile_gds.stamp flow/gds.py
+	MACRO_LEFS=$(TILE)/views/phv_tile.lef $(PYTHON_EXE) flow/gds.py $< $@ $(TILE)/final.gds > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 
 clean:
 	rm -rf $(TILE) $(TOP)
@@ -104,3 +144,41 @@ check-floorplan:
 
 ci:
 	checks/ci.sh
+
+# Equivalence
+include tools/equiv.mk
+NETLIST ?= $(firstword $(wildcard $(BUILD)/$(LEVEL)/final.v) $(BUILD)/$(LEVEL)/place.v)
+EQUIV_DIR ?= $(BUILD)/$(LEVEL)/equiv
+.PHONY: equiv
+equiv:
+	$(call prove_equivalence,$(LEVEL),$(NETLIST),$(EQUIV_DIR))
+
+# Layout pictures for the documents (committed, made from the routed DEFs)
+.PHONY: pictures
+pictures: $(TILE)/final.def $(TOP)/final.def
+	mkdir -p doc/images
+	IN_DEF=$(TILE)/final.def OUT_PNG=doc/images/tile.png WIDTH=360 QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash flow/picture.tcl > $(TILE)/picture.log 2>&1
+	IN_DEF=$(TOP)/final.def OUT_PNG=doc/images/top.png WIDTH=900 MACRO_LEFS=$(TILE)/views/phv_tile.lef \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+# Simulation checks
+include tools/sim.mk
+.PHONY: check-scan check-xprop
+TILE_NETLIST ?= $(firstword $(wildcard $(TILE)/final.v) $(TILE)/place.v)
+SIM_NETLISTS = $(strip $(NETLIST) $(if $(filter phv_top,$(LEVEL)),$(TILE_NETLIST)))
+SCAN_DIR ?= $(BUILD)/$(LEVEL)/scan
+XPROP_DIR ?= $(BUILD)/$(LEVEL)/xprop
+XPROP_RTL ?= $(if $(filter phv_top,$(LEVEL)),$(sort $(TILE_RTL) $(TOP_RTL)),$(TILE_RTL))
+# The top's last chain shifts on reg_clk, every other chain on clk
+SCAN_CLOCKS_phv_top = 174=reg_clk
+check-scan: $(SIM_CELLS)
+	$(call check_scan,$(LEVEL),$(SIM_NETLISTS),$(SCAN_DIR),$(SCAN_CLOCKS_$(LEVEL)))
+check-xprop: $(SIM_CELLS)
+	$(call check_xprop,$(LEVEL),$(XPROP_RTL),$(SIM_NETLISTS),$(XPROP_DIR))
+
+# Tile supply feeds, one file for each copy's bump alignment (committed, made from the layouts)
+.PHONY: feeds
+feeds: $(TILE)/final.def $(TOP)/final.def flow/tile_feeds.py flow/top_feeds.py
+	python3 flow/tile_feeds.py $(TILE)/final.def $(TOP)/final.def signoff/feeds
+	python3 flow/top_feeds.py $(TOP)/final.def signoff/feeds/feed_top.toml

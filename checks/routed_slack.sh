@@ -1,35 +1,45 @@
 #!/usr/bin/env bash
-# Placed setup and hold slack at the slow corner; a miss passes only while signoff/pending lists it
+# Routed setup and hold slack (both corners, extracted wires) and router DRC markers of each level.
+# A miss passes only while signoff/pending lists it under LEVEL_route_setup, _route_hold or _route_drc.
 set -u
 cd "$(dirname "$0")/.."
 status=0
-for level in phv_tile phv_top; do
-  summary=build/$level/reports/place_summary.rpt
-  if [ ! -s "$summary" ]; then
-    echo "$level: no placement summary ($summary)"
+
+judge() {
+  local key=$1 figure=$2 missed=$3 unit=$4
+  local listed=0
+  grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null && listed=1
+  if [ "$missed" -eq 1 ] && [ $listed -eq 0 ]; then
+    echo "FAIL $key: $figure $unit, not listed in signoff/pending"
     status=1
-    continue
-  fi
-  wns=$(awk '/^wns max/ {print $3}' "$summary")
-  if [ -z "$wns" ]; then
-    echo "$level: no setup figure in $summary"
+  elif [ "$missed" -eq 1 ]; then
+    echo "OPEN $key: $figure $unit, listed in signoff/pending"
+  elif [ $listed -eq 1 ]; then
+    echo "FAIL $key: $figure $unit meets its target but is still listed in signoff/pending"
     status=1
-    continue
-  fi
-  key="${level}_place_setup"
-  if awk -v w="$wns" 'BEGIN {exit !(w < 0)}'; then
-    if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-      echo "$level: worst setup slack $wns ps, listed as $key"
-    else
-      echo "$level: worst setup slack $wns ps, not listed in signoff/pending"
-      status=1
-    fi
   else
-    echo "$level: worst setup slack $wns ps"
-    if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-      echo "$level: $key is listed in signoff/pending but nothing misses"
-      status=1
-    fi
+    echo "PASS $key: $figure $unit"
   fi
+}
+
+for level in phv_tile phv_top; do
+  summary=build/$level/reports/route_summary.rpt
+  drc=build/$level/reports/route_drc.rpt
+  if [ ! -s "$summary" ] || [ ! -e "$drc" ]; then
+    echo "FAIL $level: no routed summary ($summary) or router report ($drc)"
+    status=1
+    continue
+  fi
+  setup=$(awk '/^worst slack max/ {print $4}' "$summary")
+  hold=$(awk '/^worst slack min/ {print $4}' "$summary")
+  if [ -z "$setup" ] || [ -z "$hold" ]; then
+    echo "FAIL $level: no slack figures in $summary"
+    status=1
+    continue
+  fi
+  markers=$(grep -c "violation type" "$drc")
+  judge ${level}_route_setup "$setup" "$(awk -v v="$setup" 'BEGIN {print (v < 0)}')" ps
+  judge ${level}_route_hold "$hold" "$(awk -v v="$hold" 'BEGIN {print (v < 0)}')" ps
+  judge ${level}_route_drc "$markers" "$([ "$markers" -gt 0 ] && echo 1 || echo 0)" markers
 done
 exit $status

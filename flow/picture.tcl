@@ -1,4 +1,4 @@
-# Layout picture from a DEF, for the documents
+# Layout picture from a DEF: cells and the upper routing layers, lower layers hidden
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,13 +8,7 @@ foreach lef [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}] {
 }
 read_def $::env(IN_DEF)
 
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Layers/M8" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}] $::env(OUT_PNG)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 500}]
+save_image -width $width \
+  -display_option {Layers/M1 false} -display_option {Layers/M2 false} -display_option {Layers/M3 false} \
+  $::env(OUT_PNG)

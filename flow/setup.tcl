@@ -1,7 +1,14 @@
 # Libraries, wire values and the level's netlist, shared by every stage
 
 set platform $::env(PLATFORM_DIR)
-set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+# Stages repair at the slow and the fast corner together; a timing view takes one corner alone
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners {SS FF}
+  define_corners {*}$corners
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -9,12 +16,15 @@ foreach lef [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : ""}] {
   read_lef $lef
 }
 
-foreach group {AO_LVT_@_nldm_211120.lib.gz INVBUF_LVT_@_nldm_220122.lib.gz OA_LVT_@_nldm_211120.lib.gz
-               SEQ_LVT_@_nldm_220123.lib SIMPLE_LVT_@_nldm_211120.lib.gz} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list @ $corner] $group]
-}
-foreach lib [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}] {
-  read_liberty [string map [list @ $corner] $lib]
+foreach corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach group {AO_LVT_@_nldm_211120.lib.gz INVBUF_LVT_@_nldm_220122.lib.gz OA_LVT_@_nldm_211120.lib.gz
+                 SEQ_LVT_@_nldm_220123.lib SIMPLE_LVT_@_nldm_211120.lib.gz} {
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_[string map [list @ $corner] $group]
+  }
+  foreach lib [expr {[info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : ""}] {
+    read_liberty {*}$scope [string map [list @ $corner] $lib]
+  }
 }
 
 proc load_netlist {} {

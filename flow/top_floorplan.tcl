@@ -50,6 +50,13 @@ foreach tile $tiles {
   incr index
 }
 
+# M7 strap ranges that the top's M7 pins keep off
+lassign $top_m7 m7_width m7_spacing m7_pitch m7_offset
+set m7_blocked {}
+for {set x [expr {$top_margin + $m7_offset}]} {$x < $die_width} {set x [expr {$x + $m7_pitch}]} {
+  lappend m7_blocked [list $x [expr {$x + 2 * $m7_width + $m7_spacing}]]
+}
+
 # Pins that face a tile pin take its track: straight over the margin, or across the outer channel
 proc tile_pin_of {port} {
   set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
@@ -123,24 +130,24 @@ set tail_high [expr {$die_width - $top_margin}]
 
 lassign [split_layers [concat [get_ports par_valid] [get_ports par_ready] [bus_ports par_phv*]]] even odd
 spread_pins $even M5 north $head_low $head_high
-spread_pins $odd M7 north $head_low $head_high
+spread_pins $odd M7 north $head_low $head_high $m7_blocked
 lassign [split_layers [concat [get_ports tm_valid] [get_ports tm_ready] [bus_ports tm_phv*]]] even odd
 spread_pins $even M5 south $head_low $head_high
-spread_pins $odd M7 south $head_low $head_high
+spread_pins $odd M7 south $head_low $head_high $m7_blocked
 lassign [split_layers [concat [get_ports dep_ing_valid] [bus_ports dep_ing_phv*]]] even odd
 spread_pins $even M5 north $tail_low $tail_high
-spread_pins $odd M7 north $tail_low $tail_high
+spread_pins $odd M7 north $tail_low $tail_high $m7_blocked
 lassign [split_layers [concat [get_ports dep_egr_valid] [bus_ports dep_egr_phv*]]] even odd
 spread_pins $even M5 south $tail_low $tail_high
-spread_pins $odd M7 south $tail_low $tail_high
+spread_pins $odd M7 south $tail_low $tail_high $m7_blocked
 
 # Clock at the middle of the south edge; resets, register port and the top's own scan ports beside tile 0 and 1
 set middle [expr {$die_width / 2.0}]
-spread_pins [get_ports clk] M7 south [expr {$middle - 0.5}] [expr {$middle + 0.5}]
+spread_pins [get_ports clk] M7 south [expr {$middle - 2.0}] [expr {$middle + 2.0}] $m7_blocked
 set control [concat [get_ports rst_n] [get_ports reg_clk] [get_ports reg_rst_n] [get_ports scan_en] \
                [get_ports reg_req] [get_ports reg_we] [get_ports reg_ack] [bus_ports reg_addr*] \
                [bus_ports reg_wdata*] [bus_ports reg_rdata*]]
-spread_pins $control M7 south $first_x [expr {$first_x + 2 * $tile_step}]
+spread_pins $control M7 south $first_x [expr {$first_x + 2 * $tile_step}] $m7_blocked
 
 # The top's own chains are stitched in strips from west to east, so their ports follow in that order.
 # The last chain is the register port's, on reg_clk, which sits in the head region.
@@ -160,13 +167,13 @@ set core_chains [expr {[llength $own_scan_in] - 1}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set centre [expr {$top_margin + ($chain + 0.5) * ($die_width - 2 * $top_margin) / $core_chains}]
   spread_pins [list [lindex $own_scan_in $chain] [lindex $own_scan_out $chain]] M7 south \
-    [expr {$centre - 3.0}] [expr {$centre + 3.0}]
+    [expr {$centre - 3.0}] [expr {$centre + 3.0}] $m7_blocked
 }
-spread_pins [list [lindex $own_scan_in end] [lindex $own_scan_out end]] M7 south $top_margin $head_high
+spread_pins [list [lindex $own_scan_in end] [lindex $own_scan_out end]] M7 south $top_margin $head_high $m7_blocked
 
 # Taps, with rows cut around the tiles
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 1.08 -halo_width_y 1.08
+  -halo_width_x [expr {$top_channel / 2.0 + 0.1}] -halo_width_y 1.08
 
 source $::env(FLOW_DIR)/scan_swap.tcl
 source $::env(FLOW_DIR)/top_pdn.tcl

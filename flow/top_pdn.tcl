@@ -9,8 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-foreach {layer setting offset} [list M5 $top_m5 0.3 M6 $top_m6 0.513 M7 $top_m7 0.2 M8 $top_m8 0.5 M9 $top_m9 0.5] {
-  lassign $setting width spacing pitch
+foreach {layer setting} [list M5 $top_m5 M6 $top_m6 M7 $top_m7 M8 $top_m8 M9 $top_m9] {
+  lassign $setting width spacing pitch offset
   add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid top -layers {M1 M2}
@@ -22,7 +22,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9}
 
 # Tiles: their M6 straps are their supply pins, joined to the M7 straps above
-define_pdn_grid -name tiles -macro -instances {u_tile_.*} -voltage_domains CORE -halo {0 0 0 0}
+# The halo covers the channels, which hold no rows and no straps: the PHV and payload cross them on M4 and M6
+set halo [expr {$top_channel / 2.0 + 0.1}]
+define_pdn_grid -name tiles -macro -instances {u_tile_.*} -voltage_domains CORE -halo [list $halo 0 $halo 0]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen

@@ -1,5 +1,14 @@
-include = "signoff/phv_tile.limits.toml"
+include = ["signoff/phv_tile.limits.toml", "signoff/feeds/feed_$copy.toml"]
 design = "designs/phv_tile.json"
+
+# The copy whose bumps give the tile its largest drop; each alignment was run once
+[vars]
+copy = "u_tile_5"
+
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 [files]
 synth = "build/phv_tile/synth.v"
@@ -57,6 +66,16 @@ output_ns = [0.0, 5.05]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[5]", "cfg_rdata[6]", "cfg_rdata[7]", "cfg_rdata[9]", "cfg_rdata[10]", "cfg_rdata[11]", "cfg_rdata[12]", "cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "a map word holds a container or column number in bits 4:0 and an enable in bit 8; the other read-back bits are 0 by the specification"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "a map word holds a container or column number in bits 4:0 and an enable in bit 8; writes ignore the other bits by the specification"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,10 @@
-include = "signoff/phv_top.limits.toml"
+include = ["signoff/phv_top.limits.toml", "signoff/feeds/feed_top.toml"]
 design = "designs/phv_top.json"
+
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 [files]
 synth = "build/phv_top/synth.v"
