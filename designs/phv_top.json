@@ -33,6 +33,7 @@
       "+test=workload",
       "+test=idle_backpressure",
       "+test=map_writes",
+      "+test=map_readback",
       "+test=bypass",
       "+test=core_reset",
       "+test=reg_reset",

@@ -285,6 +285,27 @@ module phv_top_tb;
     return {4'(tile + 1), 4'd0, 1'b0, thread, 6'(offset)};
   endfunction
 
+  // Map register codes. Codes of one weight never cover each other, so a
+  // read that also picks up a neighbouring register always shows, and the
+  // source codes are ordered so that this holds between source j and result
+  // entry j too. Every address bit adds a weight that is not a multiple of 5,
+  // so registers one address bit apart get different codes. Sources stay
+  // below 20.
+  function automatic bit [31:0] map_code(int tile, bit thread, int offset);
+    int source_codes [5] = '{13, 11, 7, 19, 14};
+    int entry_codes [5] = '{15, 23, 27, 29, 30};
+    int weights [6] = '{1, 2, 3, 4, 1, 2};
+    int index = tile + 3 * thread;
+    for (int b = 0; b < 6; b++)
+      index += offset[b] * weights[b];
+    index %= 5;
+    if (offset < 32)
+      return source_codes[index];
+    if (offset == 63)
+      return 32'h100 | entry_codes[index];
+    return entry_codes[index];
+  endfunction
+
   // ---------------------------------------------------------------------
   // Scoreboard on the tag in container 19, independent of the model
 
@@ -1040,11 +1061,53 @@ module phv_top_tb;
     // read-back during traffic
     foreach (written[i])
       read_register(written[i]);
-    for (int i = 0; i < 24; i++) begin
-      tile = $urandom_range(NUM_TILES - 1);
-      read_register(tile_address(tile, $urandom_range(1), 63));
-    end
     drain();
+  endtask
+
+  // Every map register of every tile, written with its own code and read back
+  task automatic run_map_readback();
+    bit [15:0] holes [$];
+    bit [5:0]  mapped;
+
+    start_reset();
+
+    // write every register, then run traffic through the new maps
+    for (int k = 0; k < NUM_TILES; k++)
+      for (int t = 0; t < 2; t++) begin
+        for (int j = 0; j < NUM_COLUMNS; j++)
+          write_register(tile_address(k, t, j), map_code(k, t, j));
+        for (int i = 0; i < CONTAINERS; i++)
+          write_register(tile_address(k, t, 32 + i), map_code(k, t, 32 + i));
+        write_register(tile_address(k, t, 63), map_code(k, t, 63));
+      end
+
+    traffic_percent[0] = 100;
+    traffic_percent[1] = 100;
+    cycles(150);
+    drain();
+
+    // holes one address bit away from a map register
+    for (int k = 0; k < NUM_TILES; k++) begin
+      mapped = (k % 2) ? 6'(32 + (3 * k) % CONTAINERS) : 6'((5 * k + 1) % NUM_COLUMNS);
+      holes.push_back(tile_address(k, k % 2, NUM_COLUMNS + (3 * k) % (32 - NUM_COLUMNS)));
+      holes.push_back(tile_address(k, !(k % 2), 63) ^ (16'd1 << (k % 4)));
+      holes.push_back(tile_address(k, k % 2, mapped) | 16'h0080);
+      holes.push_back(tile_address(k, !(k % 2), mapped) | (16'h0100 << (k % 4)));
+    end
+    foreach (holes[i]) begin
+      write_register(holes[i], 32'hFFFF_FFFF);
+      read_register(holes[i]);
+    end
+
+    // read back, after the writes to the holes
+    for (int k = 0; k < NUM_TILES; k++)
+      for (int t = 0; t < 2; t++) begin
+        for (int j = 0; j < NUM_COLUMNS; j++)
+          read_register(tile_address(k, t, j));
+        for (int i = 0; i < CONTAINERS; i++)
+          read_register(tile_address(k, t, 32 + i));
+        read_register(tile_address(k, t, 63));
+      end
   endtask
 
   // Bypass selects with repeated indices and idle slots in the history
@@ -1296,6 +1359,10 @@ module phv_top_tb;
       end
       "idle_backpressure": run_backpressure();
       "map_writes": run_map_writes();
+      "map_readback": begin
+        cycle_limit = 100000;
+        run_map_readback();
+      end
       "bypass": run_bypass();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
