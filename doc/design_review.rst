@@ -26,9 +26,9 @@ where a fix is given.
        programmed maps in place.
      - A clock gate in front of a register with a reset value is also
        enabled during reset.
-     - Four-state simulation after reset. ``+test=core_reset`` programs the
-       maps, asserts ``rst_n`` alone and checks that PHVs then pass
-       unchanged.
+     - The four-state reset check (``make check-xprop``).
+       ``+test=core_reset`` programs the maps, asserts ``rst_n`` alone and
+       checks that PHVs then pass unchanged.
    * - R2
      - serious
      - ``par_ready`` had the same synchronous reset as its skid. At the first
@@ -66,8 +66,8 @@ where a fix is given.
      - Each crossing and asynchronous input has ``set_max_delay
        -ignore_clock_latency`` of at most 1.4 ns with ``set_false_path
        -hold``, each with its reason.
-     - ``signoff run --early`` at the top in both modes. A check that the
-       synthesis log has no dropped constraint.
+     - The early sign-off (``signoff run --early``) at both levels, and the
+       tile and top sign-off runs in both modes.
    * - R5
      - serious
      - Read data crossed straight from a ``clk`` register to ``reg_rdata``,
@@ -77,8 +77,9 @@ where a fix is given.
      - Every ``reg_*`` port meets a ``reg_clk`` register, and ``reg_rdata``
        is loaded on ``reg_clk`` once the synchronized done arrives, before
        ``reg_ack`` rises. Every crossing is from register to register.
-     - The timing group and the crossing check of ``signoff run`` at the
-       top. ``+test=map_writes`` writes and reads back a tile's maps.
+     - The timing and crossing checks of the top sign-off run.
+       ``+test=map_writes`` and ``+test=map_readback`` write a tile's maps
+       and read them back.
    * - R6
      - serious
      - The tail's deparser valid flags were gated by thread, so each was
@@ -97,13 +98,13 @@ where a fix is given.
        at a corner. A 2-D estimate of an M5 and M6 grid fed there gives 2.5%
        with half of every M5 and M6 track on power, and 2.3% with all of
        them.
-     - The die is 135 um tall with the tiles' south edges at 20 um, so three
-       bump rows fall on every tile and the scarcer rail's single bump is at
-       mid-height. The 2.4% budget is split as 1.8% tile and 0.6% top, since
-       the top has about 45 bumps and M8 and M9 free for power.
-     - IR runs of the tile at each distinct bump alignment with the virus
-       activity, keeping the worst, and of the top, with the script that
-       adds the two drops.
+     - The die is 140.67 um tall with the tiles' south edges at 20.16 um, so
+       three bump rows fall on every tile and the scarcer rail's single bump
+       is at mid-height. The 2.4% budget is split as 1.8% tile and 0.6% top,
+       since the top has 48 bumps and M8 and M9 free for power.
+     - The IR checks of the tile and top sign-off runs with the virus
+       activity. The tile run uses ``u_tile_5``, the copy fed at the fewest
+       points of one rail. The other seven alignments have not been run.
    * - R8
      - serious
      - A tile that meets 60 ps of skew can still fail the sign-off check
@@ -112,16 +113,16 @@ where a fix is given.
      - Port registers are aimed at 30 ps of their clock's mean arrival at
        both levels, and the head's and tail's registers at 60 ps of each
        other.
-     - The timing group (clocks) after the clock tree at each level, and the
-       skew script that lists each port register's offset.
+     - The clock checks of the tile and top sign-off runs.
    * - R9
      - minor
      - The tile outline (78 by 109 um) did not follow from the cell area
        then given (4,600 um2 over 0.60 gives 74 by 104 um), so the tile
        would sit at 54% utilization.
-     - The outline is derived from the final cell area with taps, the clock
-       tree and repair buffers (about 5,000 um2, 77 by 108 um) and is set
-       from the first placement.
+     - The core is 1.36 times the synthesized cell area over 0.60, where the
+       factor covers scan flops, taps, the clock tree and repair buffers.
+       With 3,971 um2 synthesized that is 80.19 by 112.32 um. The routed
+       tile came to 59.5% (see the run records).
      - The floorplan check in CI (utilization, aspect).
    * - R10
      - minor
@@ -129,7 +130,8 @@ where a fix is given.
        5% late derate on the data path, and the derate on the unshared
        clock path.
      - The budget is about 620 ps. The path estimates still fit.
-     - The timing group after routing, at SS with derates.
+     - The timing checks of the tile and top sign-off runs, at SS with
+       derates.
    * - R11
      - not adopted
      - The specification's cell ceilings (74,000 per tile, 48,000 at the
@@ -140,7 +142,7 @@ where a fix is given.
        ``NUM_COLUMNS`` toward 37,000, and the README reports the synthesized
        and placed counts against 37,000 and 24,000.
      - The first synthesis's cell count, recorded against the estimates in
-       a run record.
+       the run records.
    * - R12
      - serious
      - Resets assert asynchronously into synchronous logic and into

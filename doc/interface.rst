@@ -4,7 +4,7 @@ nantokite-phv interface
 
 ``phv_top`` moves PHVs on ``clk`` and takes register accesses on
 ``reg_clk``, and the two clocks are asynchronous. *N* below is
-``NUM_COLUMNS``, the number of operand columns per tile (16 planned). Tile
+``NUM_COLUMNS``, the number of operand columns per tile (18 as built). Tile
 *k* is ``u_tile_k``. A PHV is 640 bits, container *i* in bits
 ``[32*i+31:32*i]``, and thread 0 is ingress, thread 1 egress.
 
@@ -44,32 +44,32 @@ phv_top
      - 1
      - async
      - 1.4 ns bound
-     - south, below the head
+     - south, below tiles 0 and 1
    * - ``reg_clk``
      - in
      - 1
      -
      - clock, 5 ns
-     - south, below the head
+     - south, below tiles 0 and 1
    * - ``reg_rst_n``
      - in
      - 1
      - async
      - 1.4 ns bound
-     - south, below the head
+     - south, below tiles 0 and 1
    * - ``scan_en``
      - in
      - 1
      -
      - constant in each mode
-     - south, below the head
+     - south, below tiles 0 and 1
    * - ``scan_in``
      - in
      - 175
      - shift
      - 5.3 ns
-     - south, bits 20\ *k* to 20\ *k*\ +19 below tile *k*, bits 160 to 174
-       below the head
+     - south, bits 20\ *k* to 20\ *k*\ +19 below tile *k*, bits 160 to 173
+       beside the flops of their chains, bit 174 below the head
    * - ``scan_out``
      - out
      - 175
@@ -162,13 +162,13 @@ phv_top
      - north, bit *k* above tile *k*
    * - ``opd_data``
      - out
-     - 256\ *N*
+     - 256\ *N* (4,608)
      - ``clk``
      - 40%
      - north, bits ``[32*N*k +: 32*N]`` above tile *k*
    * - ``res_data``
      - in
-     - 128\ *N*
+     - 128\ *N* (2,304)
      - ``clk``
      - 50%
      - south, bits ``[16*N*k +: 16*N]`` below tile *k*
@@ -183,37 +183,37 @@ phv_top
      - 1
      - ``reg_clk``
      - 2 ns
-     - south, below the head
+     - south, below tiles 0 and 1
    * - ``reg_we``
      - in
      - 1
      - ``reg_clk``
      - 2 ns
-     - south, below the head
+     - south, below tiles 0 and 1
    * - ``reg_addr``
      - in
      - 16
      - ``reg_clk``
      - 2 ns
-     - south, below the head
+     - south, below tiles 0 and 1
    * - ``reg_wdata``
      - in
      - 32
      - ``reg_clk``
      - 2 ns
-     - south, below the head
+     - south, below tiles 0 and 1
    * - ``reg_ack``
      - out
      - 1
      - ``reg_clk``
      - 2 ns
-     - south, below the head
+     - south, below tiles 0 and 1
    * - ``reg_rdata``
      - out
      - 32
      - ``reg_clk``
      - 2 ns
-     - south, below the head
+     - south, below tiles 0 and 1
 
 The tile ports of ``opd_*``, ``res_data`` and ``byp_sel`` connect straight
 to the top ports, and ``pay_in`` and ``pay_out`` connect straight to tile 0
@@ -227,8 +227,9 @@ phv_tile
 The tile's budgets are derived from the top's. Where a tile port faces a top
 port, the tile allows 50 ps more outside for the top-level wire. Between
 tiles each side takes half the period plus 10 ps for the channel. The
-configuration bus gives the top 70%, because it runs up to about 650 um along
-the south margin while the tile registers it at the pins.
+configuration bus gives the top 70%, because the top's bus stage beside each
+tile also feeds the next stage a tile pitch away, while the tile registers
+the bus at its pins.
 
 .. list-table::
    :header-rows: 1
@@ -314,13 +315,13 @@ the south margin while the tile registers it at the pins.
      - north, M5
    * - ``opd_data``
      - out
-     - 32\ *N*
+     - 32\ *N* (576)
      - ``clk``
      - 346.3 ps
      - north, column 0 at the west, M5
    * - ``res_data``
      - in
-     - 16\ *N*
+     - 16\ *N* (288)
      - ``clk``
      - 420.4 ps
      - south, two groups beside ``clk``, M5
@@ -582,7 +583,7 @@ The top has one register.
      - RO
      - 0
 
-At 16 columns INFO reads ``0x00140810``. Every other top address is
+At 18 columns INFO reads ``0x00140812``. Every other top address is
 unmapped.
 
 Each tile has these registers, at ``cfg_addr`` (``reg_addr[7:0]``). Bit 6 of

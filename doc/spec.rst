@@ -9,7 +9,7 @@ hardened tile (``phv_tile``), and the tile is placed eight times in a row as
 adds the head (``u_head``), which merges ingress PHVs from the parser and
 egress PHVs from the traffic manager, the tail (``u_tail``), which hands them
 to the two deparsers, and the register port (``u_regport``). The match and
-action units of each stage are neighbours and not part of the block. The kit
+action units of each stage are neighbours and not part of the block. The PDK
 is ASAP7, there are no SRAMs, and the tile is the only macro.
 
 A PHV is 20 containers of 32 bits (640 bits), with container *i* in bits
@@ -102,7 +102,7 @@ decode the selects there and register them beside ``in``. The multiplexers
 then see only registered inputs, and the crossbar is a single cycle from
 ``in`` to ``opd``.
 
-At 16 columns this is 512 multiplexers of 20 inputs, and under the power
+At 18 columns this is 576 multiplexers of 20 inputs, and under the power
 virus their selects change every cycle. The crossbar is both the congestion
 peak and the power-density peak of the tile, which drives the floorplan and
 the power grid below.
@@ -205,8 +205,8 @@ Payload bus
 -----------
 
 A neighbour's 640-bit payload bus crosses each tile from west to east
-through two registers, at about a quarter and three quarters of the tile's
-width. Each cycle then covers half a tile of wire, including the channel.
+through two registers (``u_payload_west`` and ``u_payload_east``), so each
+cycle covers about half a tile of wire, including the channel.
 The payload has no valid, no reset and no clock gate, and the top adds no
 register to it, so ``pay_out`` is ``pay_in`` delayed by 16 cycles. A core
 reset does not disturb it.
@@ -232,12 +232,15 @@ and the core side registers them only once it sees the synchronized request.
 The core side then carries out the access. ``reg_addr[15:12]`` selects the
 target, 0 for the top's registers and 1 to 8 for tiles 0 to 7. A tile is
 reached over a configuration bus (``cfg_*``) that runs along the south margin
-from registers in the head region. Each tile has a separate ``cfg_valid``, and
-the tiles share the other ``cfg_*`` inputs. A tile's ``cfg_rdata`` is zero
-except in the cycle after a read, so the top ORs the eight buses together.
-The read latency is fixed. The core side writes the read data into a
-``clk`` register and then raises a done flag, which crosses back through a
-``phv_sync``. On seeing it, the ``reg_clk`` side loads ``reg_rdata`` from
+as a chain of register stages, one beside each tile. Each stage passes the
+access on to the next and drives its own tile's ``cfg_*`` pins, with
+``cfg_valid`` high only when the access is for that tile. A tile's
+``cfg_rdata`` is zero except in the cycle after a read, so the way back is an
+OR chain with a stage beside each tile. Only the six bits that a map word
+uses (8 and 4:0) travel back. Every access takes the same number of cycles,
+enough for the round trip to tile 7, and the core side then holds the read
+data in a ``clk`` register and raises a done flag, which crosses back through
+a ``phv_sync``. On seeing it, the ``reg_clk`` side loads ``reg_rdata`` from
 that register and raises ``reg_ack``. Each crossing is thus from a register
 to a register, and each ``reg_*`` port meets a ``reg_clk`` register.
 
@@ -255,9 +258,10 @@ Each tile holds, in flops and for each thread:
   column),
 * the index source (a 5-bit container) and its enable.
 
-That is 186 flops per thread at 16 columns. Reset gives each source 0,
-each result entry disabled and no stateful access. A tile in reset state
-passes PHVs unchanged and sends container 0 on all operand columns.
+At 18 columns that is 18 x 5 + 20 x 5 + 6 = 196 flops per thread. Reset
+gives each source 0, each result entry disabled and no stateful access. A
+tile in reset state passes PHVs unchanged and sends container 0 on all
+operand columns.
 
 A map write takes effect from the next slot. A slot uses the source and
 index maps as they stand in its c0 cycle and the result map as it stands in
@@ -334,15 +338,17 @@ Without them, ``rst_n`` falling just before an edge would change
 flops, the ``dep_*_valid`` flops would see their D input change at the edge,
 and two flops of the register port could see the reset at different edges.
 All other flops have a synchronous reset or none, and data registers have
-none. The core reset reaches each tile through a registered copy placed near
-it, which splits the fanout and keeps the tile's ``rst_n`` a plain
-synchronous input.
+none. The core reset reaches the tiles through a chain of registered copies
+along the south margin, one beside each tile, so no hop is longer than a tile
+pitch and the tile's ``rst_n`` stays a plain synchronous input. Tile *k*
+enters and leaves reset *k* cycles after tile 0, and each configuration bus
+stage is reset with the tile beside it.
 
 No port accepts a transfer while the logic behind it is in reset. The head's
-ready enable is taken one register ahead of the head's reset, so
-``par_ready`` and ``tm_ready`` fall one cycle before the skids reset. On
-release the ready enable rises only after the skids, the head register and
-each tile's reset copy have left reset.
+ready enable falls at the same edge as tile 0's reset copy, which also resets
+the head, so ``par_ready`` and ``tm_ready`` fall one cycle before the skids
+reset. On release the ready enable rises only after the last tile's reset
+copy has left reset.
 
 **Core reset alone.** ``rst_n`` empties all slots, drops all valids and
 readies, empties the dependency history and returns the maps to their reset
@@ -377,7 +383,7 @@ The top wires each tile's 20 chains to separate ``scan_in`` and ``scan_out``
 bits (tile *k* uses bits 20\ *k* to 20\ *k*\ +19) and puts its 15 chains
 on bits 160 to 174. The last of them, bit 174, is the ``reg_clk`` chain.
 
-The tile's flop count at 16 columns is set by the PHV width:
+The tile's flop count is set mostly by the PHV width. At 18 columns:
 
 .. list-table::
    :header-rows: 1
@@ -387,31 +393,32 @@ The tile's flop count at 16 columns is set by the PHV width:
      - Flops
    * - ``in``, five copies and ``out`` (7 x 642)
      - 4,494
-   * - ``opd`` (512 data, valid, thread) and ``byp``
-     - 516
-   * - ``res`` (8 x 32)
-     - 256
+   * - ``opd`` data (18 x 32) and ``byp`` (2)
+     - 578
+   * - ``res`` (9 x 32)
+     - 288
    * - payload (2 x 640)
      - 1,280
-   * - maps (2 x 186)
-     - 372
+   * - maps (2 x 196)
+     - 392
    * - dependency history (2 threads x 2 entries x 17)
      - 68
    * - configuration bus registers
-     - 74
-   * - subtotal
-     - 7,060
-   * - registered select decodes, at most
-     - 500
+     - 22
+   * - registered decodes (crossbar selects 18 x 20, result map 20 x 5,
+       index source and access 21)
+     - 481
+   * - total
+     - 7,603
 
-The 20 chains hold 8,000 flops, so at most about 7,560 flops gives about 380
-per chain. At 18 columns the count grows by about 180 and still fits.
+This agrees with the synthesized tile (see the run records). Spread over the
+20 chains that gives 19 chains of 381 flops and one of 364.
 
-The top's flops are mostly the skids (2 x 2 x 641 = 2,564), the head
-register (642) and the tail (2 + 2 x 640 = 1,282), with about 200 more for
-the configuration bus, the register port's core side and the reset copies.
-That is about 4,700 flops on ``clk`` in 14 chains (about 340 each) and
-fewer than 100 on ``reg_clk`` in one chain.
+The top's flops are mostly the head (two skids of 2 x 640 data bits and the
+head register of 642), the tail (2 + 2 x 640 = 1,282) and the register port
+with its configuration bus stages. Apart from the synchronizer flops they
+form 14 chains on ``clk`` of at most 355 flops and one chain of 87 flops on
+``reg_clk``.
 
 
 Floorplan
@@ -420,19 +427,23 @@ Floorplan
 Tile outline
 ------------
 
-The tile's core is its final cell area over 0.60, with the west and east
-edges 1.4 times the north and south edges. The final area includes the SDFH
-swap, the taps, the clock tree and repair buffers but no fill. The floorplan
-script takes it as 1.14 times the synthesized area until the first placement
-gives the real figure.
+The tile's core is 1.36 times the synthesized cell area over 0.60
+utilization, with the west and east edges 1.4 times the north and south
+edges. The factor of 1.36 covers the SDFH swap, the taps, the clock tree and
+the repair buffers, but no fill.
 
-With the first estimate of about 5,000 um2 of final area, the core is
-5,000 / 0.60 = 8,333 um2. The width is the square root of 8,333 / 1.4, or
-77.2 um, and the height 1.4 times that, or 108 um. We use 77 by 108 um, which
-is 400 rows of 0.27 um. The tile routes on M1 to M6.
+With 3,971 um2 synthesized at 18 columns, the core is 1.36 x 3,971 / 0.60 =
+9,001 um2. The width is the square root of 9,001 / 1.4, or 80.18 um, which
+rounds up to 1,485 sites of 0.054 um (80.19 um). The height is 1.4 times
+that, 112.27 um, which rounds up to 416 rows of 0.27 um (112.32 um). The core
+is then 80.19 by 112.32 um (9,007 um2), and a 1.08 um margin on every side
+gives a die of 82.35 by 114.48 um. The routed tile's utilization came to
+59.5% (see the run records). The tile routes on M1 to M6.
 
 Tile pins
 ---------
+
+The pins on M5 and M6 keep off the tile's straps on those layers.
 
 .. list-table::
    :header-rows: 1
@@ -440,33 +451,32 @@ Tile pins
 
    * - Edge
      - Pins
-     - Count at 16 columns
+     - Count
      - Layers
    * - west
-     - ``phv_in_valid``, ``phv_in_thread``, ``phv_in_data`` in the band from
-       0.50 to 0.97 of the height, ``pay_in`` from 0.04 to 0.46
+     - ``phv_in_valid``, ``phv_in_thread``, ``phv_in_data`` from 0.50 to
+       0.97 of the core height, ``pay_in`` from 0.04 to 0.46
      - 1,282
      - PHV on M4, payload alternating M6 and M4
    * - east
-     - ``phv_out_*`` and ``pay_out`` at the heights and layers of the
-       matching west pins
+     - ``phv_out_*`` and ``pay_out`` at exactly the heights and layers of
+       the matching west pins
      - 1,282
      - as west
    * - north
      - ``opd_valid``, ``opd_thread``, ``opd_data``, column 0 at the west
-     - 514
+     - 578
      - M5
    * - south
-     - ``res_data`` in two groups under the columns, with ``clk`` at the
-       middle and ``byp_sel``, ``cfg_*``, ``rst_n``, ``scan_en``,
-       ``scan_in`` and ``scan_out`` in the 16 um around it
-     - 375
+     - ``res_data`` in two groups of 144, one on each side of a 16 um
+       middle group that holds ``clk`` at its centre and ``byp_sel``,
+       ``cfg_*``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``
+     - 407
      - M5
 
-The west edge is the crowded one. On 108 um there are 2,250 M4 tracks
-(0.048 um pitch) and about 1,687 M6 tracks (0.064 um pitch). The M6 straps
-come in pairs of 0.288 um with 0.096 um between them every 5.4 um, which
-blocks about 12% of M6. Per band:
+The west edge is the crowded one. On 112.32 um there are 2,340 M4 tracks
+(0.048 um pitch) and 1,755 M6 tracks (0.064 um pitch). The M6 straps take
+0.672 um of every 5.4 um, which blocks about 12% of M6. Per band:
 
 .. list-table::
    :header-rows: 1
@@ -476,44 +486,46 @@ blocks about 12% of M6. Per band:
      - Pins
      - Free tracks
      - Tracks used
-   * - PHV, M4, 50.8 um
+   * - PHV, M4, 52.8 um
      - 642
-     - 1,058
-     - 61%
-   * - payload, M4, 45.4 um
+     - 1,100
+     - 58%
+   * - payload, M4, 47.2 um
      - 320
-     - 945
-     - 34%
-   * - payload, M6, 45.4 um
+     - 983
+     - 33%
+   * - payload, M6, 47.2 um
      - 320
-     - about 620
-     - 52%
+     - about 645
+     - 50%
 
-The north edge has 514 pins, or 578 at 18 columns, against 1,604 M5 tracks
-less about 6% for the M5 straps.
+The north edge has 578 pins against 1,670 M5 tracks, less about 6% for the
+M5 straps.
 
-Placement follows the data. The crossbar and ``opd`` fill the northern half,
-with each column's multiplexers under its pins. The PHV copies run from
-``in`` at the west edge to ``out`` at the east edge in the middle band, with
-the checker and the maps beside ``in``. ``res``, the merge and the payload
-registers sit in the southern band. The payload routes on M6 and M4 across
-the tile, above the crossbar's wiring on M2 to M5.
+The pin order is chosen so that placement follows the data without regions.
+The operand pins draw the crossbar and ``opd`` north, each column under its
+pins, and the PHV copies run from ``in`` at the west edge to ``out`` at the
+east edge. The payload routes on M6 and M4 across the tile, above the
+crossbar's wiring on M2 to M5.
 
 Top
 ---
 
-The tiles stand in a row, tile 0 at the west, with 6 um channels. Each tile's
-east pins face the next tile's west pins straight across the channel. The
-head region (40 um) at the west end holds ``u_head``, ``u_regport`` and the
-reset synchronizers, and the tail region (about 35 um) at the east end holds
-``u_tail``. The tiles' south edges are 20 um above the die's, and the south
-margin carries the clock trunk, the reset copies and the configuration bus.
-Tile origins snap to a 0.192 um grid, which is a multiple of both the M4/M5
-and the M6/M7 track pitch, so the tile pins stay on the top's tracks.
+The tiles stand in a row, tile 0 at the west. Tile *k* has its origin at
+x = 40.128 + 88.512\ *k* um and y = 20.16 um. The origins sit on a 0.192 um
+grid, which is a multiple of both the M4/M5 and the M6/M7 track pitch, so the
+tile pins stay on the top's tracks. The step of 88.512 um is the tile's
+82.35 um plus a 6 um channel, rounded up to that grid, and leaves channels
+of 6.16 um. Each tile's east pins face the next tile's west pins straight
+across the channel. The channels hold no rows and no straps, and the PHV
+and payload cross them pin to pin on M4 and M6.
 
-The die is then 40 + 8 x 77 + 7 x 6 + 35 = 733 um wide, about 735 um after
-the tiles snap to their grid, and 20 + 108 + 7 = 135 um tall, which keeps
-more than 6 um above the tiles.
+The head region (40 um) at the west end holds ``u_head``, ``u_regport`` and
+the reset synchronizers, and the tail region (about 35 um) at the east end
+holds ``u_tail``. The south margin below the tiles carries the reset copies
+and the configuration bus stages. The die is 40.128 + 7 x 88.512 + 82.35 +
+35 = 777.06 um wide, 777.11 um on the site grid, and 20.16 + 114.48 + 6 =
+140.64 um tall, 140.67 um on the row grid.
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The top's ports
 face the logic they serve:
@@ -526,44 +538,49 @@ face the logic they serve:
      - Ports
      - Layers
    * - west
-     - ``pay_in`` at tile 0's payload heights
+     - ``pay_in`` at tile 0's payload pins
      - M6 and M4, as the tile
    * - east
-     - ``pay_out`` at tile 7's payload heights
+     - ``pay_out`` at tile 7's payload pins
      - M6 and M4, as the tile
    * - north
-     - ``par_*`` above the head, ``opd_*`` above each tile,
+     - ``par_*`` above the head, ``opd_*`` above each tile facing its pins,
        ``dep_ing_*`` above the tail
-     - M5 and M7
+     - ``opd_*`` on M5, the others alternating M5 and M7
    * - south
-     - ``tm_*``, ``rst_n``, ``reg_*`` and the top's scan bits below the
-       head, ``res_data``, ``byp_sel`` and the tile's scan bits below each
-       tile, ``dep_egr_*`` below the tail, ``clk`` at the middle
-     - M5 and M7
+     - ``tm_*`` below the head, ``res_data``, ``byp_sel`` and the tile's
+       scan bits facing each tile's pins, ``dep_egr_*`` below the tail,
+       ``clk`` at the middle, ``rst_n``, ``scan_en`` and ``reg_*`` below
+       tiles 0 and 1, and the top's own scan bits beside the strip of flops
+       that each chain covers (the ``reg_clk`` chain below the head)
+     - facing pins on M5, ``tm_*`` and ``dep_egr_*`` alternating M5 and M7,
+       the others on M7
 
 The head and the tail are narrow for their pins. The 642 ``par_*`` pins
-above the 40 um head have 833 M5 and 625 M7 tracks, and the 641
-``dep_ing_*`` pins above the 35 um tail have 729 and 547, so they use 44%
-and 50% of the tracks before the M7 straps take theirs. The south edge below
-the head carries ``tm_*`` and about 120 more ports, 52% of its tracks.
+have 38.0 um above the head, which is 793 M5 and 594 M7 tracks, and the 641
+``dep_ing_*`` pins have 33.0 um above the tail, 687 and 515 tracks. They
+use 40% and 54% of the head's tracks and 47% and 62% of the tail's. The M7
+straps take 1.216 um of every 4.32 um, so the tail's M7 pins fill about 86%
+of the free M7 tracks there. ``tm_*`` and ``dep_egr_*`` below are the same.
 
 Bumps
 -----
 
 Supply enters only through bumps on a 50 um pitch over the whole die, the
 first at 25 um from the south-west corner. VDD stands where the column and
-row numbers add to an even number, and VSS elsewhere. On 735 by 135 um that
-gives 15 columns and 3 rows, 23 VDD and 22 VSS bumps. Each bump lands on a
-20 um square of M9.
+row numbers add to an even number, and VSS elsewhere. On 777.11 by 140.67 um
+that gives 16 columns and 3 rows, 24 VDD and 24 VSS bumps. Each bump lands
+on a 20 um square of M9.
 
 The die height is chosen so that all three rows (at 25, 75 and 125 um) fall
-on every tile, which spans 20 to 128 um. A tile is 77 um wide, so it lies
-under one or two bump columns. Under one column its three bumps alternate,
-and the scarcer rail's single bump sits at mid-height. If only two rows fell
-on a tile, such a copy would get one rail from a single bump at a corner,
-which no M5 and M6 grid can carry within the tile's share of the IR budget.
-At the estimated outline tiles 0, 3 and 6 have one bump column well inside
-their outline and the other tiles two.
+on every tile, which spans 20.16 to 134.64 um. A tile is 82.35 um wide, so
+one or two bump columns lie fully over it, with parts of the squares of the
+next columns at its edges. Under one column its three bumps alternate, and
+the scarcer rail's single bump sits at mid-height. If only two rows fell on
+a tile, such a copy would get one rail from a single bump at a corner, which
+no M5 and M6 grid can carry within the tile's share of the IR budget.
+Because the tile pitch (88.512 um) does not match the bump pitch, each of
+the eight copies sits differently under the bumps.
 
 
 Clock tree
@@ -574,16 +591,19 @@ tree is built from there. All registers in a tile must lie within 60 ps of
 each other.
 
 The top's ``clk`` port is at the middle of the die's south edge, which falls
-in the channel between tiles 3 and 4. A balanced trunk along the south margin
-feeds the eight tile pins and the head and tail regions, four tiles on each
-side. Registers anywhere in the hierarchy must lie within 120 ps of each
-other. ``reg_clk`` has a small tree in the head region.
+in the channel between tiles 3 and 4. The tile's timing views carry its own
+tree as the insertion delay of its ``clk`` pin. The top's tree therefore
+reaches the tile pins early, at SS about 190 ps ahead of the top's own
+registers (see the run records), and the registers of the whole hierarchy
+land together. Registers anywhere in the hierarchy must lie within 120 ps of
+each other. ``reg_clk`` has a small tree in the head region.
 
 Sign-off also holds each register on a port path to 37 ps (5% of the
 period) of its clock's mean arrival at that level. We aim the port registers
 at 30 ps of the mean at both levels, and the head's and tail's registers at
-60 ps of each other. The clock gates make the tile's 60 ps harder, because gated branches are balanced coarsely, and the ``opd``
-registers at the north edge are the ones most at risk.
+60 ps of each other. The clock gates make the tile's 60 ps harder, because
+gated branches are balanced coarsely, and the ``opd`` registers at the north
+edge are the ones most at risk.
 
 
 Power grid and IR drop
@@ -604,7 +624,7 @@ drops add, so the budget is split:
    * - tile (M1 to M6)
      - 1.8%
      - 11.3 mV
-   * - top (M7 to M9 and the head and tail grids)
+   * - top (M7 to M9 and the top's own grid)
      - 0.6%
      - 3.8 mV
    * - sum
@@ -613,23 +633,67 @@ drops add, so the budget is split:
 
 The top's share is the smaller one because M7 over the tiles and all of M8
 and M9 are free for power, while each strap in the tile takes a signal
-track. Our first estimate puts the virus at about 20 mW per tile (about
-32 mA at 0.63 V) and the top's drop near 0.5% with 40% of M8 and M9 on each
-rail. The power corner is SS, as for the other targets.
+track. The power corner is SS, as for the other targets.
 
-The tile has M1 and M2 rails and pairs of M5 and M6 straps, and its M6
-straps are its power pins. Straps are densest over the crossbar only as far
-as the congestion map allows. The top has a wide M8 and M9 mesh, M7 straps
-that land on the tiles' M6 pins, and a separate lower grid in the head and
-tail regions. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um.
+The grids of both levels are listed below. Each strap is a pair, VDD then
+VSS, with the gap between them.
 
-The top's IR run feeds each rail at its M9 shapes inside the bump squares.
-The tile's run feeds it at its M6 shapes inside the squares above it. Each
-distinct bump alignment of the eight copies is run once, and the worst one
-is kept in the tile's configuration. The activity comes from the virus
-testbench run, with both threads valid every cycle, maps that flip each
-column's select between the threads, random containers and payload, results
-on every column and all eight tiles active.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 20 12 40
+
+   * - Level
+     - Layer
+     - Width, gap (um)
+     - Pitch (um)
+     - Use
+   * - tile
+     - M1, M2
+     - rails
+     - 0.54
+     - along the rows
+   * - tile
+     - M5
+     - 0.12, 0.072
+     - 5.4
+     - takes about 6% of M5
+   * - tile
+     - M6
+     - 0.288, 0.096
+     - 5.4
+     - the tile's supply pins
+   * - top
+     - M1, M2, M5, M6
+     - as the tile
+     - as the tile
+     - the top's own cells, M6 aligned with the tiles' M6 straps
+   * - top
+     - M7
+     - 0.544, 0.128
+     - 4.32
+     - joined to the tiles' M6 pins
+   * - top
+     - M8, M9
+     - 1.6, 1.0
+     - 5.2
+     - M9 only inside the bump squares
+
+The tile's straps are uniform over its core. Its pins keep off them, and
+because the top's M6 straps line up with the tile's, a pin clear of one is
+clear of the other. The vias between M6 and M7 use a cut pitch of 0.34 by
+0.08 um, because the default pitch breaks the via spacing rule. M8 and M9
+straps are 1 um apart, the rule for wires over 1 um wide. M9 is kept only
+inside the 20 um landing squares of its own net, and only in whole strap
+widths, since a piece cut along its length breaks the minimum step rule.
+
+The tile is fed at its M6 straps under the bump squares of its copy. The
+eight copies have eight alignments, and the sign-off configuration uses the
+copy fed at the fewest points of one rail (``u_tile_5``, 39 points on VSS).
+The other alignments have not been run. The top is fed at points along the
+M9 pieces inside the squares. The activity comes from the virus testbench
+run, with both threads valid every cycle, maps that flip each column's
+select between the threads, random containers and payload, results on every
+column and all eight tiles active.
 
 
 Timing budget
@@ -669,7 +733,7 @@ Our estimates for the three longest paths fit with room:
 
    * - Path
      - Estimate (ps)
-   * - crossbar (clock-to-Q, a fanout of 16 across the tile, one-hot
+   * - crossbar (clock-to-Q, a fanout of 18 across the tile, one-hot
        20-to-1 multiplexer, wire north to ``opd``)
      - 330
    * - index compare (index multiplexer, two 16-bit compares, ``byp``)
@@ -677,10 +741,11 @@ Our estimates for the three longest paths fit with room:
    * - merge (column select, 2-to-1 per container, ``out``)
      - 300
 
-Hold uses 8 ps of uncertainty at both corners. Flat timing over the
-hierarchy can be worse than either level alone, so the tile keeps 6 ps of
-hold in reserve. At each level LVT cells are free and SLVT cells are limited
-to 28% of the cell count.
+Hold uses 8 ps of uncertainty at both corners and is repaired at the slow
+and fast corners together. Flat timing over the hierarchy can be worse than
+either level alone, so the tile keeps 6 ps of hold in reserve. At each
+level LVT cells are free and SLVT cells are limited to 28% of the cell
+count.
 
 Top ports
 ---------
@@ -744,8 +809,8 @@ can take the flag at the next ``clk`` edge at the earliest, the second one
 edge later, and the core side registers the data one edge after that, so at
 least two full periods pass (2 x 740.7 = 1,481.4 ps against the bound of
 1,400 ps). That leaves about 80 ps for the skew between the two clocks'
-registers in the head region. On the way back the read data is loaded a cycle before the
-done flag rises and is taken into ``reg_rdata`` two ``reg_clk`` periods after
+registers in the head region. On the way back the read data is loaded a
+cycle before the done flag rises and is taken into ``reg_rdata`` two ``reg_clk`` periods after
 the flag is first sampled, which leaves more than 10 ns.
 
 
@@ -753,17 +818,20 @@ Sizes
 =====
 
 ``NUM_COLUMNS`` is the number of operand columns per tile and sets the size.
-It is planned at 16 (a 512-bit match key), and any even value from 4 to 18 is
-accepted. It is a build-wide setting, so the tile is hardened once and each
-copy in the top is the same. Result columns are ``NUM_COLUMNS/2``.
+Any even value from 4 to 18 is accepted, and it is a build-wide setting, so
+the tile is hardened once and each copy in the top is the same. Result
+columns are ``NUM_COLUMNS/2``.
 
-The estimates are 37,000 cells per tile and 24,000 for the top's own logic.
-At 16 columns we expect about 7,000 flops and 20,000 to 30,000 cells per tile
-before repair. After the first synthesis ``NUM_COLUMNS`` is set, within its
-range, to the value whose tile comes nearest 37,000 cells. If the tile is
-still off, the planned size in this document is corrected, and nothing is
-padded or cut to reach it. The top's logic is set by the PHV width and is
-expected near 15,000 cells. The specification's cell ceilings are 74,000 per
-tile and 48,000 for the top, twice the estimates.
+We build with 18 columns (a 576-bit match key) and 9 result columns. The
+plan was 16 columns, with ``NUM_COLUMNS`` then set to the value whose tile
+comes nearest the estimate of 37,000 cells. The tile synthesizes to about
+24,700 cells and 7,600 registers at 18 columns, and no value in range comes
+near 37,000, so 18 is the nearest. The top's own logic comes to about 9,800
+cells against its estimate of 24,000. The planned size is corrected to these
+figures, and nothing is padded to reach the estimates (see the run records).
+The specification's cell ceilings are 74,000 per tile and 48,000 for the
+top, twice the estimates.
 
-The measured counts are recorded in the run records.
+At 18 columns each tile has 576 ``opd_data`` bits and 288 ``res_data`` bits.
+The top's ``opd_data`` is 4,608 bits (tile *k* at bits 576\ *k* upward) and
+its ``res_data`` 2,304 bits (tile *k* at bits 288\ *k* upward).
