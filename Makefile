@@ -24,7 +24,7 @@ TOP  := $(BUILD)/phv_top
 all: gds
 synth: $(TILE)/synth.v $(TOP)/synth.v
 place: $(TILE)/place.odb $(TOP)/place.odb
-route: $(TILE)/route.odb $(TOP)/route.odb
+route: $(TILE)/final.odb $(TOP)/final.odb
 gds: $(TILE)/final.gds $(TOP)/final.gds
 tile: $(TILE)/final.gds
 top: $(TOP)/final.gds
@@ -68,16 +68,21 @@ $(TILE)/route.stamp: flow/setup.tcl flow/route.tcl constraints/phv_tile.sdc FORC
 $(TILE)/route.odb: $(TILE)/cts.odb $(TILE)/route.stamp
 	LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$< OUT_DB=$@ OUT_DIR=$(TILE) REPORT_DIR=$(TILE)/reports \
 	TOP_ROUTING_LAYER=M6 $(call layout,flow/route.tcl,$(TILE)/route.log)
-$(TILE)/final.def $(TILE)/final.v: $(TILE)/route.odb ;
+$(TILE)/eco.stamp: flow/setup.tcl flow/eco.tcl constraints/phv_tile.sdc FORCE
+	$(stamp)
+$(TILE)/final.odb: $(TILE)/route.odb $(TILE)/eco.stamp
+	LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$< OUT_DB=$@ OUT_DIR=$(TILE) REPORT_DIR=$(TILE)/reports \
+	$(call layout,flow/eco.tcl,$(TILE)/eco.log)
+$(TILE)/final.def $(TILE)/final.v: $(TILE)/final.odb ;
 $(TILE)/final.gds: $(TILE)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ > $(TILE)/gds.log 2>&1 || (tail -20 $(TILE)/gds.log; exit 1)
 
 # Tile: abstract and timing views, one session for each corner
-$(TILE)/views/phv_tile.lef: $(TILE)/route.odb flow/views.tcl
+$(TILE)/views/phv_tile.lef: $(TILE)/final.odb flow/views.tcl
 	mkdir -p $(TILE)/views
 	LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$< OUT_LEF=$@ PHV_NO_DRIVERS=1 CORNER=SS \
 	$(call layout,flow/views.tcl,$(TILE)/views/lef.log)
-$(TILE)/views/phv_tile_%.lib: $(TILE)/route.odb flow/views.tcl
+$(TILE)/views/phv_tile_%.lib: $(TILE)/final.odb flow/views.tcl
 	mkdir -p $(TILE)/views
 	LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$< OUT_LIB=$@ PHV_NO_DRIVERS=1 CORNER=$* \
 	$(call layout,flow/views.tcl,$(TILE)/views/lib_$*.log)
@@ -126,7 +131,12 @@ $(TOP)/route.stamp: flow/setup.tcl flow/route.tcl constraints/phv_top.sdc FORCE
 $(TOP)/route.odb: $(TOP)/cts.odb $(TOP)/route.stamp
 	LEVEL=phv_top SDC=constraints/phv_top.sdc IN_DB=$< OUT_DB=$@ OUT_DIR=$(TOP) REPORT_DIR=$(TOP)/reports $(TOP_VIEWS) \
 	TOP_ROUTING_LAYER=M7 $(call layout,flow/route.tcl,$(TOP)/route.log)
-$(TOP)/final.def $(TOP)/final.v: $(TOP)/route.odb ;
+$(TOP)/eco.stamp: flow/setup.tcl flow/eco.tcl constraints/phv_top.sdc FORCE
+	$(stamp)
+$(TOP)/final.odb: $(TOP)/route.odb $(TOP)/eco.stamp
+	LEVEL=phv_top SDC=constraints/phv_top.sdc IN_DB=$< OUT_DB=$@ OUT_DIR=$(TOP) REPORT_DIR=$(TOP)/reports $(TOP_VIEWS) \
+	$(call layout,flow/eco.tcl,$(TOP)/eco.log)
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 $(TOP)/final.gds: $(TOP)/final.def $(TOP)/tile_gds.stamp flow/gds.py
 	MACRO_LEFS=$(TILE)/views/phv_tile.lef $(PYTHON_EXE) flow/gds.py $< $@ $(TILE)/final.gds > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 

@@ -25,17 +25,8 @@ write_db $::env(OUT_DIR)/grt.odb
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer
 # Routed timing at both corners, on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_wns > $reports/route_summary.rpt
-report_tns >> $reports/route_summary.rpt
-report_worst_slack -max >> $reports/route_summary.rpt
+report_worst_slack -max > $reports/route_summary.rpt
 report_worst_slack -min >> $reports/route_summary.rpt
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $reports/route_setup.rpt
-report_checks -path_delay min -group_path_count 3 > $reports/route_hold.rpt
-
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
+report_tns >> $reports/route_summary.rpt
 
 write_db $::env(OUT_DB)
-write_def $::env(OUT_DIR)/final.def
-write_verilog $::env(OUT_DIR)/final.v

@@ -87,7 +87,8 @@ foreach net_name {VDD VSS} {
         set iy1 [expr {max($by1, $y1)}]
         set ix2 [expr {min($bx2, $x2)}]
         set iy2 [expr {min($by2, $y2)}]
-        if {$ix2 - $ix1 > 0.5 && $iy2 - $iy1 > 0.5} {
+        # A strap keeps its whole width or goes: a piece cut along its length breaks M9's minimum step
+        if {$bx1 >= $x1 && $bx2 <= $x2 && $iy2 - $iy1 > 0.5} {
           odb::dbSBox_create $swire $layer [expr {round($ix1 * $dbu)}] [expr {round($iy1 * $dbu)}] \
             [expr {round($ix2 * $dbu)}] [expr {round($iy2 * $dbu)}] $shape
           incr kept

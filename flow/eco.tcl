@@ -1,0 +1,28 @@
+# ECO on the routed database: the last setup and hold misses on extracted wires, then fill
+
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(IN_DB)
+load_constraints 1
+set reports $::env(REPORT_DIR)
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $rules] \
+  -route_args [list -output_drc $reports/eco_drc.rpt]
+
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Final timing at both corners, on extracted wires
+extract_parasitics -for_timing -ext_model_file $rules
+report_wns > $reports/final_summary.rpt
+report_tns >> $reports/final_summary.rpt
+report_worst_slack -max >> $reports/final_summary.rpt
+report_worst_slack -min >> $reports/final_summary.rpt
+report_design_area >> $reports/final_summary.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 3 > $reports/final_hold.rpt
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DIR)/final.def
+write_verilog $::env(OUT_DIR)/final.v
