@@ -35,7 +35,7 @@ signoff_function() {
   local level=$1
   signoff run signoff/$level.toml --only "$SIGNOFF_FUNCTION" --out "$out/signoff_$level" > "$out/function_$level.log" 2>&1
 }
-SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
+SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
 run lock signoff lock
 run model python3 -m pytest -q tests
 signoff_function phv_tile &
@@ -43,17 +43,31 @@ tile_function=$!
 signoff_function phv_top &
 top_function=$!
 
-# The flow at full size, as far as it goes
-run flow make place THREADS=$threads
+# The flow at full size through detailed routing
+run flow make route THREADS=$threads
 
-# Placed design against the floorplan and scan targets, and the check itself on a bad input
+# Routed slack at both corners and router markers, unless signoff/pending lists them
+run routed_slack checks/routed_slack.sh
+
+# Layouts against the floorplan and scan targets, and the check itself on a bad input
 for level in phv_tile phv_top; do
-  run floorplan_$level make check-floorplan LEVEL=$level
+  run floorplan_$level make check-floorplan LEVEL=$level DEF=build/$level/final.def UTILIZATION_RANGE="55 65"
 done
 run floorplan_selftest checks/floorplan_selftest.sh
 
-# Negative slack at placement, unless listed in signoff/pending
-run placed_slack checks/placed_slack.sh
+# The last netlist of the flow against the RTL
+for level in phv_tile phv_top; do
+  run equiv_$level make equiv LEVEL=$level
+done
+run equiv_selftest checks/equiv_selftest.sh phv_tile
+
+# Scan shift through every chain, and no unknown control output after reset
+for level in phv_tile phv_top; do
+  run scan_$level make check-scan LEVEL=$level
+  run xprop_$level make check-xprop LEVEL=$level
+done
+run scan_selftest checks/scan_selftest.sh
+run xprop_selftest checks/xprop_selftest.sh
 
 # Constraints and taps on the placed layouts
 run early_phv_tile signoff run signoff/phv_tile.toml --early build/phv_tile/place.def --out $out/early_phv_tile

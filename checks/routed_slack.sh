@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Routed setup and hold slack (both corners, extracted wires) and router DRC markers of each level.
+# Final setup and hold slack after the ECO (both corners, extracted wires) and router DRC markers of each level.
 # A miss passes only while signoff/pending lists it under LEVEL_route_setup, _route_hold or _route_drc.
 set -u
 cd "$(dirname "$0")/.."
@@ -23,8 +23,10 @@ judge() {
 }
 
 for level in phv_tile phv_top; do
-  summary=build/$level/reports/route_summary.rpt
-  drc=build/$level/reports/route_drc.rpt
+  summary=build/$level/reports/final_summary.rpt
+  # The ECO's router report stands for the final wiring when the ECO routed anything
+  drc=build/$level/reports/eco_drc.rpt
+  [ -e "$drc" ] || drc=build/$level/reports/route_drc.rpt
   if [ ! -s "$summary" ] || [ ! -e "$drc" ]; then
     echo "FAIL $level: no routed summary ($summary) or router report ($drc)"
     status=1
