@@ -172,16 +172,27 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-        lappend too_high [$net getName]
-      }
-    }
+}
+
+# Signal wiring, read from the DEF's NETS section: the highest metal of any routed segment
+set handle [open $::env(IN_DEF)]
+set text [read $handle]
+close $handle
+set start [string first "\nNETS " $text]
+set highest 0
+set routed 0
+if {$start >= 0} {
+  set nets [string range $text $start [string first "\nEND NETS" $text $start]]
+  foreach {match level} [regexp -all -inline {(?:ROUTED|NEW) M(\d)} $nets] {
+    incr routed
+    set highest [expr {max($highest, $level)}]
   }
 }
-verdict layers [expr {[llength $too_high] == 0}] "supply up to $top_supply, signals up to M$top_signal; above: [lrange [lsort -unique $too_high] 0 4]"
+if {$highest > $top_signal} {
+  lappend too_high "signal wiring on M$highest"
+}
+set routed_note [expr {$routed > 0 ? "$routed routed segments, highest M$highest" : "no signal wiring yet"}]
+verdict layers [expr {[llength $too_high] == 0}] "supply up to $top_supply, signals up to M$top_signal ($routed_note); above: [lrange [lsort -unique $too_high] 0 4]"
 
 # Scan chains: from each scan_in through SI pins to its scan_out, one clock each, at most 400 flops
 proc next_flops {net} {
