@@ -42,26 +42,25 @@ proc location {inst} {
 }
 
 # Flops by clock domain; synchronizer pairs travel as one unit
-set units_by_domain [dict create]
+# A synchronizer's stages are named NAME.first and NAME.second after synthesis.
 set followers [dict create]
+set by_name [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set by_name [$inst getName] $inst
   }
-  set data [[$inst findITerm D] getNet]
-  if {$data ne "NULL"} {
-    foreach iterm [$data getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ne [$inst getName]} {
-        set driver [$iterm getInst]
-        if {[regexp {(^|[./])u_\w*sync\w*[./]} [$inst getName]] && [string match SDFH* [[$driver getMaster] getName]]
-            && [regexp {(^|[./])u_\w*sync\w*[./]} [$driver getName]]
-            && [string equal [file rootname [string map {. /} [$inst getName]]] [file rootname [string map {. /} [$driver getName]]]]} {
-          dict set followers [$driver getName] $inst
-        }
-      }
+}
+dict for {name inst} $by_name {
+  if {[regexp {^(.*sync)\.first(.*)$} $name -> prefix suffix]} {
+    set partner [string map {.first .second} $name]
+    if {[dict exists $by_name $partner]} {
+      dict set followers $name [dict get $by_name $partner]
+    } else {
+      error "scan stitch: no second stage beside $name"
     }
   }
 }
+set units_by_domain [dict create]
 set second_stages [dict values $followers]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -114,22 +113,40 @@ proc port_net {name} {
   return $inner
 }
 
-# A scan output port takes the last flop's QN net in place of its tie cell
+# Removes a net that nothing reads, with the cells that drive only it, back to the tie cells
+proc remove_unread {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unread $input
+  }
+}
+
+# A scan output port takes the last flop's QN net in place of the constant that synthesis gave it
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_unread $old
   }
   set base [string map {[ _ ] ""} $name]
   set outer [odb::dbNet_create $block "${base}_port"]

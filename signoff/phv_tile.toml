@@ -1,10 +1,10 @@
 include = ["signoff/phv_tile.limits.toml", "signoff/feeds/feed_$copy.toml"]
 design = "designs/phv_tile.json"
 
-# The copy fed at the fewest points of one rail (39 on VSS against 62 to 110 for the others), taken as
+# The copy fed at the fewest points of one rail (51 on VSS against 57 to 110 for the others), taken as
 # the worst bump alignment; the other seven alignments have not been run
 [vars]
-copy = "u_tile_5"
+copy = "u_tile_6"
 
 [power]
 workload = "test=workload"

@@ -74,6 +74,39 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
+reason = "the core reset is asynchronous at the top and meets only its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.first", "u_reg_reset_sync.second", "u_handshake_reset_sync.first", "u_handshake_reset_sync.second"]
+reason = "the register-port reset is asynchronous and meets only its two reset synchronizers, one on reg_clk and one on clk for the core side's handshake flags"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request"]
+reason = "the captured request crosses from reg_clk into clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.done"]
+reason = "the core side's done flag crosses from clk into reg_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.address", "u_regport.write_data", "u_regport.write_enable"]
+reason = "held data: the requester keeps address, data and write enable stable while reg_req is high, and the core side reads them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.read_data"]
+reason = "held data: read_data stays still from the done flag until the request drops, and reg_rdata loads only when the synchronized done flag is seen"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
