@@ -3,8 +3,10 @@ Runs
 
 One line per run that reached a stage, newest last. Slacks are in ps at the slow corner (SS, 0.63 V,
 100 C) in the flow's own timing, with 5% derates and the locked uncertainty; hold is the worst
-hold slack; area is the standard-cell area in um2 (tiles excluded at the top). A record of each run
-that decided something is linked in the last column.
+hold slack; area is the standard-cell area in um2 as the flow reports it (tiles included at the
+top). From R2 on, slacks are the worse of the slow and fast corners on extracted wires after the
+ECO stage. Sign-off runs (SO) give the sign-off command's own figures. A record of each run that
+decided something is linked in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +92,73 @@ that decided something is linked in the last column.
      - 0
      - 5,326 (59%)
      - `First route <first_route.rst>`_
+   * - SO1
+     - tile
+     - sign-off
+     - +28 (flow)
+     - 0
+     - -3.4 (FF)
+     -
+     - 1
+     - 5,314 (59.5%)
+     - `First route <first_route.rst>`_
+   * - R2
+     - tile
+     - ECO, final
+     - +29.1
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 5,621
+     - `First route <first_route.rst>`_
+   * - R2
+     - top
+     - ECO, final
+     - +7.8
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 80,032
+     - `Top sign-off <top_signoff.rst>`_
+   * - SO2
+     - tile
+     - sign-off (commit 4b8d265)
+     - +33.1
+     - 0
+     - +3.5
+     -
+     - 0
+     - 5,578 (62.4%)
+     - `IR at the bump feed <ir_straps.rst>`_
+   * - SO1
+     - top
+     - sign-off, stopped after IR
+     - met (42 of 42)
+     -
+     - met
+     -
+     -
+     -
+     - `Top sign-off <top_signoff.rst>`_
+   * - R3
+     - tile
+     - ECO, final, wide straps
+     - +17.7
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 5,676
+     - `IR at the bump feed <ir_straps.rst>`_
+   * - R3
+     - top
+     - ECO, final
+     - +55.2
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 81,995
+     - `Top sign-off <top_signoff.rst>`_

@@ -1,0 +1,35 @@
+Tile IR drop at the bump feed
+=============================
+
+The tile's second sign-off (the tile at commit ``4b8d265``) fed the tile the way the specification
+asks: at its own M6 straps under the top's bump squares, for the copy fed at the fewest points of
+one rail. Every check passed but the static drop::
+
+    FAIL  ir  drop/VDD: 16.433 % (at most 1.8), 104 mV at output3423 (80.865, 52.11)
+              drop/VSS: 15.011 % (at most 1.8), 94.6 mV at output3289 (81.027, 97.74)
+              static, with ideal supplies: VDD at the 70 points of power.sources; VSS at the 39 points
+
+The virus run draws 38.8 mW, about twice the plan's estimate, so 61 mA cross the tile. On that
+copy the squares of one bump column cover x = 32 to 52 um of the tile, and the worst cells sit at
+the east edge, 30 um across and up to 40 um along from the nearest feed. The sign-off takes 0.46
+ohm a square for M5 and 0.38 for M6, so the 0.12 um M5 straps are 3.9 ohm/um and carried the
+current along the tile's height badly.
+
+We widened the tile's straps to the widths the technology allows next: M5 to 0.504 um and M6 to
+0.544 um, at the same 5.4 um pitch (M5 from 4% to 19% of its tracks, M6 from 11% to 20%), and
+checked the layout and the drop in a build of its own (``--only power,ir`` on the same workload).
+
+=====================  ============  ============
+Figure                 Straps before Straps after
+=====================  ============  ============
+drop VDD               16.43%        3.66%
+drop VSS               15.01%        3.51%
+worst VDD point        east edge     west edge, clock root buffer
+router markers         0             0
+tile setup (flow)      +29.1 ps      +37.9 ps
+=====================  ============  ============
+
+The wider straps cost no routing, since the tile routes with room to spare. The drop is still
+twice the tile's share. The next step is a denser M5 mesh (2.7 um pitch), which the crossbar's
+M5 wiring may not leave room for; it was not tried in this round. Of the tile's eight bump
+alignments only the worst-fed copy was run; the other seven were not.
