@@ -19,8 +19,8 @@ set bump_size 20.0
 # Grid straps (width, spacing between VDD and VSS, pitch, offset from the core's corner)
 # M6 follows the tile's own M6 straps, so that pins placed clear of the tile's straps are clear of the
 # top's too. M8 and M9 straps over 1 um wide need 1 um between them.
-set top_m5 {0.12 0.072 5.4 0.3}
-set top_m6 {0.288 0.096 5.4 4.473}
+set top_m5 {0.504 0.1 5.4 0.3}
+set top_m6 {0.544 0.1 5.4 4.473}
 set top_m7 {0.544 0.128 4.32 0.2}
 set top_m8 {1.6 1.0 5.2 0.5}
 set top_m9 {1.6 1.0 5.2 0.5}
