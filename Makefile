@@ -1,7 +1,7 @@
 # nantokite-phv build: both levels from RTL to placement, and the checks that CI runs
 
 SHELL := /bin/bash
-THREADS ?= 8
+THREADS := 8
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -192,3 +192,52 @@ check-xprop: $(SIM_CELLS)
 feeds: $(TILE)/final.def $(TOP)/final.def flow/tile_feeds.py flow/top_feeds.py
 	python3 flow/tile_feeds.py $(TILE)/final.def $(TOP)/final.def signoff/feeds
 	python3 flow/top_feeds.py $(TOP)/final.def signoff/feeds/feed_top.toml
+
+# Sign-off scripts
+SIGNOFF_OUT ?= $(BUILD)/signoff
+CHECKS_OUT ?= $(BUILD)/checks
+STA_SESSION := timeout 2h sta -no_splash -threads 4 -exit
+.PHONY: sign-off-scripts flat-timing skew slvt ir-sum ir-maps sign-off-scripts-selftest
+sign-off-scripts: flat-timing skew slvt ir-sum ir-maps
+
+flat-timing:
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  out=$(CHECKS_OUT)/flat_timing/$$mode/$$corner; mkdir -p $$out; \
+	  SIGNOFF_MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_OUT) REPORT_DIR=$$out \
+	  $(STA_SESSION) checks/flat_timing.tcl > $$out/sta.log 2>&1 || status=1; \
+	  grep -E '^(PASS|OPEN|FAIL|flat_timing) |^ +-?[0-9.]+  ' $$out/sta.log; \
+	  grep -qE "^(PASS|OPEN) flat_timing $$mode $$corner" $$out/sta.log || status=1; \
+	done; done; exit $$status
+
+skew:
+	@status=0; for view in phv_tile flat; do \
+	  out=$(CHECKS_OUT)/clock_skew/$$view; mkdir -p $$out; \
+	  VIEW=$$view SIGNOFF_DIR=$(SIGNOFF_OUT) REPORT_DIR=$$out \
+	  $(STA_SESSION) checks/clock_skew.tcl > $$out/sta.log 2>&1 || status=1; \
+	  grep -E '^(PASS|OPEN|FAIL|MISS|INFO) |^ +[-+][0-9.]+  ' $$out/sta.log; \
+	  grep -qE "^(PASS clock_skew $${view}\$$|OPEN clock_skew $$view skew_)" $$out/sta.log || status=1; \
+	done; exit $$status
+
+slvt:
+	$(PYTHON_EXE) checks/slvt_share.py --signoff $(SIGNOFF_OUT) phv_tile phv_top
+
+ir-sum:
+	$(PYTHON_EXE) checks/ir_sum.py --signoff $(SIGNOFF_OUT)
+
+ir-maps:
+	$(PYTHON_EXE) checks/ir_maps.py --signoff $(SIGNOFF_OUT) --out doc/images
+
+sign-off-scripts-selftest:
+	checks/sign_off_scripts_selftest.sh
+
+# Full sign-off: every level from the sources to GDS, the sign-off command at each level, tile first,
+# then the project's own scripts
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/phv_tile.toml --out $(SIGNOFF_OUT)/phv_tile
+	signoff run signoff/phv_top.toml --out $(SIGNOFF_OUT)/phv_top
+	$(MAKE) sign-off-scripts
+	$(MAKE) check-scan LEVEL=phv_tile
+	$(MAKE) check-scan LEVEL=phv_top
+	$(MAKE) check-xprop LEVEL=phv_tile
+	$(MAKE) check-xprop LEVEL=phv_top

@@ -67,6 +67,7 @@ for level in phv_tile phv_top; do
   run xprop_$level make check-xprop LEVEL=$level
 done
 run scan_selftest checks/scan_selftest.sh
+run sign_off_scripts_selftest checks/sign_off_scripts_selftest.sh
 run xprop_selftest checks/xprop_selftest.sh
 
 # Constraints and taps on the placed layouts

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Each sign-off script must fail on a bad input and pass the matching good one
+set -u
+cd "$(dirname "$0")/.."
+out=${1:-build/ci/sign_off_selftest}
+cases=tests/cases/sign_off
+python=${PYTHON_EXE:-/opt/eda/bin/python3}
+rm -rf "$out"
+mkdir -p "$out"
+: > "$out/pending"
+status=0
+
+# expect NAME fail|pass PATTERN COMMAND...: the outcome, and a line of the output that shows its cause
+expect() {
+  local name=$1 outcome=$2 pattern=$3
+  shift 3
+  "$@" > "$out/$name.log" 2>&1
+  local code=$?
+  if [ "$outcome" = fail ] && [ $code -eq 0 ]; then
+    echo "FAIL $name: the script passed a bad input"
+    status=1
+  elif [ "$outcome" = pass ] && [ $code -ne 0 ]; then
+    echo "FAIL $name: the script failed a good input"
+    status=1
+  elif ! grep -qE "$pattern" "$out/$name.log"; then
+    echo "FAIL $name: exit $code, but no line matches '$pattern'"
+    status=1
+  else
+    echo "PASS $name: $(grep -m1 -E "$pattern" "$out/$name.log")"
+    return
+  fi
+  tail -5 "$out/$name.log" | sed 's/^/    /'
+}
+
+# Sign-off outputs without the tile's slow SPEF
+# The real outputs are linked where they exist; the scripts must stop at the missing file before reading any.
+tree=$out/no_spef
+for level in phv_tile phv_top; do
+  mkdir -p "$tree/$level/layout" "$tree/$level/parasitics"
+  for file in layout/final.v parasitics/SS.spef parasitics/FF.spef; do
+    [ "$level/$file" = phv_tile/parasitics/SS.spef ] && continue
+    [ -e "build/signoff/$level/$file" ] && ln -s "$PWD/build/signoff/$level/$file" "$tree/$level/$file"
+  done
+done
+expect flat_timing_no_spef fail "^FAIL flat_timing func SS: missing .*no_spef/phv_tile/parasitics/SS.spef" \
+  env SIGNOFF_MODE=func CORNER=SS SIGNOFF_DIR="$tree" REPORT_DIR="$out/flat_timing" PENDING="$out/pending" \
+  timeout 10m sta -no_splash -exit checks/flat_timing.tcl
+expect clock_skew_no_spef fail "^FAIL clock_skew phv_tile: missing .*no_spef/phv_tile/parasitics/SS.spef" \
+  env VIEW=phv_tile SIGNOFF_DIR="$tree" REPORT_DIR="$out/clock_skew" PENDING="$out/pending" \
+  timeout 10m sta -no_splash -exit checks/clock_skew.tcl
+
+# SLVT share
+expect slvt_heavy fail "^FAIL slvt_share: worst 40.0%" \
+  "$python" checks/slvt_share.py --pending "$out/pending" phv_tile=$cases/slvt_heavy.v
+expect slvt_light pass "^PASS phv_tile: SLVT 20.0%" \
+  "$python" checks/slvt_share.py --pending "$out/pending" phv_tile=$cases/slvt_light.v
+head -c $(($(wc -c < $cases/slvt_light.v) / 2)) $cases/slvt_light.v > "$out/cut.v"
+expect slvt_cut fail "^FAIL phv_tile: .*cut.v" \
+  "$python" checks/slvt_share.py --pending "$out/pending" phv_tile="$out/cut.v"
+
+# IR drop of both levels added
+expect ir_sum_over fail "^FAIL ir_sum: 2.50% at virus power" \
+  "$python" checks/ir_sum.py --signoff $cases/ir_over --pending "$out/pending"
+expect ir_sum_within pass "^PASS ir_sum: 2.30% at virus power" \
+  "$python" checks/ir_sum.py --signoff $cases/ir_within --pending "$out/pending"
+expect ir_sum_cut fail "^FAIL ir_sum: no IR figure for phv_tile: .*cut off" \
+  "$python" checks/ir_sum.py --signoff $cases/ir_cut --pending "$out/pending"
+
+# IR maps
+expect ir_maps_cut fail "^FAIL phv_tile: .*VDD.voltage.csv: the last line is cut off" \
+  "$python" checks/ir_maps.py --signoff $cases/ir_cut --levels phv_tile --out "$out/maps"
+expect ir_maps_within pass "^phv_tile VSS: .*ir_phv_tile_VSS.png" \
+  "$python" checks/ir_maps.py --signoff $cases/ir_within --levels phv_tile --out "$out/maps"
+
+exit $status
