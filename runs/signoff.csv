@@ -16,3 +16,17 @@ phv_tile,setup_slack_ns,0.033128
 phv_tile,synth_cells,24704
 phv_tile,timed_endpoints,34722
 phv_tile,wire_length_um,304312
+phv_top,bench_cycles,43366
+phv_top,bench_egress_mpps,675.04
+phv_top,bench_ingress_mpps,675.04
+phv_top,bench_virus_end_ns,32085.3
+phv_top,bench_virus_start_ns,23044.7
+phv_top,cell_area_um2,4298.65
+phv_top,core_area_um2,109881
+phv_top,die_area_um2,111889
+phv_top,hold_slack_ns,0.002735
+phv_top,period_ns,0.7407
+phv_top,power_mw,23.4011
+phv_top,setup_slack_ns,0.059395
+phv_top,synth_cells,9796
+phv_top,wire_length_um,530815

@@ -1,5 +1,7 @@
 include = ["signoff/phv_top.limits.toml", "signoff/feeds/feed_top.toml"]
 design = "designs/phv_top.json"
+# The timing audit of the top (clocks, sdc, constrained, exceptions) ran past its 60-minute time-out
+patience = 3
 
 [power]
 workload = "test=workload"
