@@ -162,3 +162,33 @@ decided something is linked in the last column.
      - 0
      - 81,995
      - `Top sign-off <top_signoff.rst>`_
+   * - SO2
+     - top
+     - sign-off (layout of 6735fa0)
+     - +59.4
+     - 0
+     - +2.7
+     -
+     - 0
+     - 4,299 (own cells)
+     - `Top sign-off <top_signoff.rst>`_
+   * - R4
+     - top
+     - ECO, final, wide top straps
+     - +51.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 82,433
+     - `IR at the bump feed <ir_straps.rst>`_
+   * - SO3
+     - tile
+     - sign-off (tile of 6735fa0)
+     - +12.2
+     - 0
+     - +4.3
+     -
+     - 0
+     - 5,633 (61.2%)
+     - `IR at the bump feed <ir_straps.rst>`_

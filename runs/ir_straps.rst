@@ -19,17 +19,38 @@ We widened the tile's straps to the widths the technology allows next: M5 to 0.5
 0.544 um, at the same 5.4 um pitch (M5 from 4% to 19% of its tracks, M6 from 11% to 20%), and
 checked the layout and the drop in a build of its own (``--only power,ir`` on the same workload).
 
-=====================  ============  ============
-Figure                 Straps before Straps after
-=====================  ============  ============
-drop VDD               16.43%        3.66%
-drop VSS               15.01%        3.51%
-worst VDD point        east edge     west edge, clock root buffer
-router markers         0             0
-tile setup (flow)      +29.1 ps      +37.9 ps
-=====================  ============  ============
+=====================  ==============  ==============================
+Figure                 Straps before   Straps after
+=====================  ==============  ==============================
+drop VDD               16.43%          3.66%
+drop VSS               15.01%          3.51%
+worst VDD point        east edge       west edge, clock root buffer
+router markers         0               0
+tile setup (flow)      +29.1 ps        +37.9 ps
+=====================  ==============  ==============================
 
-The wider straps cost no routing, since the tile routes with room to spare. The drop is still
-twice the tile's share. The next step is a denser M5 mesh (2.7 um pitch), which the crossbar's
+The wider straps cost no routing, since the tile routes with room to spare. The tile's third
+sign-off, on the layout built with them, fed the copy that is now worst fed (``u_tile_6``, 51
+VSS points, since the wider tile moved every copy) and passed every check but the drop::
+
+    OPEN  ir  drop/VDD: 6.0644 % (at most 1.8), 38.2 mV at output2846 (82.215, 50.49)
+              drop/VSS: 5.4879 % (at most 1.8), 34.6 mV at clkbuf_0__07758_ (75.492, 107.46)
+
+The drop on the worst-fed copy is over three times the tile's share. The next step is a denser M5 mesh (2.7 um pitch), which the crossbar's
 M5 wiring may not leave room for; it was not tried in this round. Of the tile's eight bump
 alignments only the worst-fed copy was run; the other seven were not.
+
+The top
+-------
+
+The top's second sign-off (layout of commit ``6735fa0``) fed the top at its M9 pieces inside the
+bump squares and found 1.05% on VDD and 1.36% on VSS against its 0.6% share, worst at the head's
+clock buffers at the west end. The top's own M5 and M6 straps over the head, tail and margins
+were the tile's first, thin ones. Widened the same way (0.504 and 0.544 um), the drop on that
+layout fell to 0.76% and 0.94% (``--only power,ir``), still over the share::
+
+    fail drop/VDD: 0.75635 % (at most 0.6), 4.77 mV at clkbuf_0__14926_ (10.638, 80.73)
+    fail drop/VSS: 0.9446 % (at most 0.6), 5.95 mV at clkbuf_0__14944_ (36.396, 131.22)
+
+Both runs counted the tiles by their Liberty alone, because no run of the tile had yet judged the
+tile's final GDS, so the top's drop is an estimate that leaves out the tiles' own current.
