@@ -248,7 +248,7 @@ module phv_top_tb;
     end
 
   // ---------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
 
   function automatic phv_t make_phv(bit thread, int seq);
     phv_t data;
@@ -746,7 +746,7 @@ module phv_top_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
 
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
