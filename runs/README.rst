@@ -192,3 +192,13 @@ decided something is linked in the last column.
      - 0
      - 5,633 (61.2%)
      - `IR at the bump feed <ir_straps.rst>`_
+   * - R5
+     - tile
+     - global route, 2.7 um M5 pitch
+     -
+     -
+     -
+     - 25% of the die
+     -
+     -
+     - `IR at the bump feed <ir_straps.rst>`_

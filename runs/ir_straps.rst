@@ -36,9 +36,19 @@ VSS points, since the wider tile moved every copy) and passed every check but th
     OPEN  ir  drop/VDD: 6.0644 % (at most 1.8), 38.2 mV at output2846 (82.215, 50.49)
               drop/VSS: 5.4879 % (at most 1.8), 34.6 mV at clkbuf_0__07758_ (75.492, 107.46)
 
-The drop on the worst-fed copy is over three times the tile's share. The next step is a denser M5 mesh (2.7 um pitch), which the crossbar's
-M5 wiring may not leave room for; it was not tried in this round. Of the tile's eight bump
-alignments only the worst-fed copy was run; the other seven were not.
+The drop on the worst-fed copy is over three times the tile's share.
+
+As a third attempt we halved the M5 strap pitch to 2.7 um at the same 0.504 um width, which puts
+37% of M5 on the supply, in a build of its own. Global routing no longer closed::
+
+    [WARNING GRT-9012] 25% of the die asks for more than detailed routing can fill, up to 140%
+    near (67.3, 49.0) um ... it is unlikely to close
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The crowded area is the crossbar, whose operand columns run on M2 to M5. So the tile's own M5
+and M6 cannot reach the 1.8% share at this feed: the drop stays listed with its best figure,
+the committed 5.4 um pitch, and its cause. Of the tile's eight bump alignments only the worst-fed
+copy was run with the sign-off; the other seven were not.
 
 The top
 -------
