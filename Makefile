@@ -241,3 +241,21 @@ signoff: gds
 	$(MAKE) check-scan LEVEL=phv_top
 	$(MAKE) check-xprop LEVEL=phv_tile
 	$(MAKE) check-xprop LEVEL=phv_top
+
+# Hand-off views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: gds views
+	mkdir -p $(HANDOFF)
+	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/views/phv_tile.lef $(TILE)/views/phv_tile_*.lib $(HANDOFF)/
+	cp $(TOP)/final.gds $(HANDOFF)/phv_top.gds
+	cp $(TOP)/final.v $(HANDOFF)/phv_top.v
+	mv $(HANDOFF)/final.gds $(HANDOFF)/phv_tile.gds
+	mv $(HANDOFF)/final.v $(HANDOFF)/phv_tile.v
+	cp constraints/phv_tile.sdc constraints/phv_top.sdc $(HANDOFF)/
+	for corner in SS FF; do \
+	  LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$(TILE)/final.odb CORNER=$$corner OUT_SPEF=$(HANDOFF)/phv_tile_$$corner.spef \
+	  $(LAYOUT) -threads $(THREADS) flow/spef.tcl > $(HANDOFF)/spef_tile_$$corner.log 2>&1 || exit 1; \
+	  LEVEL=phv_top SDC=constraints/phv_top.sdc IN_DB=$(TOP)/final.odb CORNER=$$corner OUT_SPEF=$(HANDOFF)/phv_top_$$corner.spef \
+	  $(TOP_VIEWS) $(LAYOUT) -threads $(THREADS) flow/spef.tcl > $(HANDOFF)/spef_top_$$corner.log 2>&1 || exit 1; \
+	done
