@@ -65,6 +65,7 @@ make route          # both levels through detailed routing and the ECO stage
 make gds            # and the GDS of both levels
 make ci             # the checks that CI runs: the test command
 make signoff        # every level from a clean checkout to GDS, the sign-off command and the own scripts
+make handoff        # GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration
 signoff run signoff/phv_tile.toml    # sign-off of a level
 ```
 
