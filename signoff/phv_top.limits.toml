@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000                 # ceiling at twice the estimate of 24,000 cells of the top's own
+cells = 20000                 # ceiling at twice the corrected size: 9,800 synthesized cells of the top's own
 
 [limits]
 ir_drop_pct = 0.6             # the top's share of 3% at 1.25 times virus power, 2.4% at virus power
@@ -75,3 +75,8 @@ min = 675.0
 [[goal]]
 figure = "bench_egress_mpps"
 min = 675.0
+
+# Outline: eight tiles at their 60% outline in a row, channels of at most 10 um, head and tail
+[[goal]]
+figure = "die_area_um2"
+max = 114000.0
