@@ -1,6 +1,7 @@
 include = ["signoff/phv_top.limits.toml", "signoff/feeds/feed_top.toml"]
 design = "designs/phv_top.json"
-# The timing audit of the top (clocks, sdc, constrained, exceptions) ran past its 60-minute time-out
+# The timing audit searches from each of the top's 4,453 input bits on its own, twice a mode, on one
+# thread: about 45 minutes a mode alone and just over 60 in a whole run, past the 60-minute time-out
 patience = 3
 
 [power]
