@@ -171,6 +171,8 @@ pictures: $(TILE)/final.def $(TOP)/final.def
 	openroad -exit -no_splash flow/picture.tcl > $(TILE)/picture.log 2>&1
 	IN_DEF=$(TOP)/final.def OUT_PNG=doc/images/top.png WIDTH=900 MACRO_LEFS=$(TILE)/views/phv_tile.lef \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(TOP)/picture.log 2>&1
+	IN_DEF=$(TILE)/final.def OUT_PNG=doc/images/tile_units.png WIDTH=400 \
+	openroad -python -exit -no_splash flow/picture_units.py > $(TILE)/picture_units.log 2>&1
 
 # Simulation checks
 include tools/sim.mk
@@ -221,8 +223,12 @@ skew:
 slvt:
 	$(PYTHON_EXE) checks/slvt_share.py --signoff $(SIGNOFF_OUT) phv_tile phv_top
 
+# The tile's IR run at each copy's bump alignment has its own folder, by default made with
+#   signoff run signoff/phv_tile.toml --only ir -D copy=u_tile_K --out $(SIGNOFF_OUT)/ir_copies/u_tile_K
+# and IR_COPIES="u_tile_0=FOLDER ..." names others.
 ir-sum:
-	$(PYTHON_EXE) checks/ir_sum.py --signoff $(SIGNOFF_OUT)
+	$(PYTHON_EXE) checks/ir_sum.py --top $(SIGNOFF_OUT)/phv_top \
+	  $(or $(IR_COPIES),$(foreach copy,0 1 2 3 4 5 6 7,u_tile_$(copy)=$(SIGNOFF_OUT)/ir_copies/u_tile_$(copy)))
 
 ir-maps:
 	$(PYTHON_EXE) checks/ir_maps.py --signoff $(SIGNOFF_OUT) --out doc/images

@@ -58,13 +58,39 @@ head -c $(($(wc -c < $cases/slvt_light.v) / 2)) $cases/slvt_light.v > "$out/cut.
 expect slvt_cut fail "^FAIL phv_tile: .*cut.v" \
   "$python" checks/slvt_share.py --pending "$out/pending" phv_tile="$out/cut.v"
 
-# IR drop of both levels added
-expect ir_sum_over fail "^FAIL ir_sum: 2.50% at virus power" \
-  "$python" checks/ir_sum.py --signoff $cases/ir_over --pending "$out/pending"
-expect ir_sum_within pass "^PASS ir_sum: 2.30% at virus power" \
-  "$python" checks/ir_sum.py --signoff $cases/ir_within --pending "$out/pending"
-expect ir_sum_cut fail "^FAIL ir_sum: no IR figure for phv_tile: .*cut off" \
-  "$python" checks/ir_sum.py --signoff $cases/ir_cut --pending "$out/pending"
+# IR drop of the tile at every copy's alignment added to the top's
+# report FOLDER LEVEL VDD VSS: a sign-off report that holds only the IR check's two drop items
+report() {
+  mkdir -p "$1"
+  printf '{"top": "%s", "checks": {"ir": {"items": [%s, %s]}}}\n' "$2" \
+    "{\"name\": \"drop/VDD\", \"text\": \"$3 % (at most 1.8), 7.6 mV at _1_ (1.0, 2.0)\"}" \
+    "{\"name\": \"drop/VSS\", \"text\": \"$4 % (at most 1.8), 9.1 mV at _2_ (3.0, 4.0)\"}" > "$1/report.json"
+}
+ir=$out/ir_copies
+vdd=(1.20 1.25 1.30 1.22 1.28 1.35 1.31 1.26)
+vss=(1.40 1.52 1.61 1.76 1.58 1.49 1.66 1.45)
+good=()
+for copy in 0 1 2 3 4 5 6 7; do
+  report "$ir/good/u_tile_$copy" phv_tile "${vdd[copy]}" "${vss[copy]}"
+  good+=("u_tile_$copy=$ir/good/u_tile_$copy")
+done
+report "$ir/top" phv_top 0.55 0.60
+report "$ir/over" phv_tile 1.97 1.50
+report "$ir/garbled" phv_tile 1.20 n/a
+mkdir -p "$ir/cut"
+head -c 100 "$ir/good/u_tile_0/report.json" > "$ir/cut/report.json"
+expect ir_sum_within pass "^PASS ir_sum: worst alignment u_tile_3, 2.36% on VSS at virus power, 2.95% at 1.25 times" \
+  "$python" checks/ir_sum.py --pending "$out/pending" --top "$ir/top" "${good[@]}"
+expect ir_sum_over fail "^FAIL ir_sum: worst alignment u_tile_5, 2.52% on VDD at virus power, 3.15% at 1.25 times" \
+  "$python" checks/ir_sum.py --pending "$out/pending" --top "$ir/top" "${good[@]/#u_tile_5=*/u_tile_5=$ir/over}"
+expect ir_sum_missing fail "^FAIL ir_sum: u_tile_2: .*nowhere: no such folder" \
+  "$python" checks/ir_sum.py --pending "$out/pending" --top "$ir/top" "${good[@]/#u_tile_2=*/u_tile_2=$ir/nowhere}"
+expect ir_sum_unnamed fail "^FAIL ir_sum: u_tile_7: no folder given" \
+  "$python" checks/ir_sum.py --pending "$out/pending" --top "$ir/top" "${good[@]:0:7}"
+expect ir_sum_garbled fail "^FAIL ir_sum: u_tile_4: .*drop/VSS can't be read" \
+  "$python" checks/ir_sum.py --pending "$out/pending" --top "$ir/top" "${good[@]/#u_tile_4=*/u_tile_4=$ir/garbled}"
+expect ir_sum_cut fail "^FAIL ir_sum: top: .*report.json: (Unterminated|Expecting)" \
+  "$python" checks/ir_sum.py --pending "$out/pending" --top "$ir/cut" "${good[@]}"
 
 # IR maps
 expect ir_maps_cut fail "^FAIL phv_tile: .*VDD.voltage.csv: the last line is cut off" \
