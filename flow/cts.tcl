@@ -19,7 +19,9 @@ load_constraints 1
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 6}]
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -6,8 +6,10 @@ load_constraints 1
 set reports $::env(REPORT_DIR)
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $rules] \
-  -route_args [list -output_drc $reports/eco_drc.rpt]
+with_hold_cells {
+  repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $rules] \
+    -route_args [list -output_drc $reports/eco_drc.rpt]
+}
 
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect

@@ -13,7 +13,9 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 6}]
+with_hold_cells {
+  repair_timing -hold -hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 6}]
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
