@@ -40,7 +40,7 @@ $(TILE)/synth.v: $(TILE)/synth.stamp
 	$(call synthesize,phv_tile,$(TILE_RTL),constraints/phv_tile.sdc,$@)
 
 # Tile: floorplan, pins, taps, scan flops, grid
-$(TILE)/floorplan.stamp: $(LAYOUT_SCRIPTS) flow/tile_settings.tcl flow/tile_floorplan.tcl flow/tile_pdn.tcl constraints/phv_tile.sdc FORCE
+$(TILE)/floorplan.stamp: $(LAYOUT_SCRIPTS) flow/bumps.tcl flow/tile_settings.tcl flow/tile_floorplan.tcl flow/tile_pdn.tcl constraints/phv_tile.sdc FORCE
 	$(stamp)
 $(TILE)/floorplan.odb: $(TILE)/synth.v $(TILE)/floorplan.stamp
 	LEVEL=phv_tile NETLIST=$< SDC=constraints/phv_tile.sdc OUT_DB=$@ \
@@ -102,7 +102,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp $(TOP)/tile_views.stamp
 	$(call synthesize,phv_top,$(filter-out rtl/phv_tile.v,$(TOP_RTL)),constraints/phv_top.sdc,$@,$(TILE_VIEW_SS),$(TILE)/views/phv_tile.lef)
 
 # Top: floorplan, tiles in a row, pins, taps, scan flops, grid
-$(TOP)/floorplan.stamp: $(LAYOUT_SCRIPTS) flow/top_settings.tcl flow/top_floorplan.tcl flow/top_pdn.tcl constraints/phv_top.sdc FORCE
+$(TOP)/floorplan.stamp: $(LAYOUT_SCRIPTS) flow/bumps.tcl flow/top_settings.tcl flow/top_floorplan.tcl flow/top_pdn.tcl constraints/phv_top.sdc FORCE
 	$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/floorplan.stamp $(TOP)/tile_views.stamp
 	LEVEL=phv_top NETLIST=$< SDC=constraints/phv_top.sdc OUT_DB=$@ \

@@ -103,3 +103,62 @@ proc mirror_pin {port source layer side} {
   }
   place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $pin_length $pin_width($layer)]
 }
+
+# Ranges across the supply straps of one layer, in um: y for horizontal layers, x for vertical ones
+proc strap_ranges {layer} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set horizontal [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"}]
+  set ranges {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        if {$horizontal} {
+          lappend ranges [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        } else {
+          lappend ranges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique -real -index 0 $ranges]
+}
+
+# Widest span of [low, high] that no range covers
+proc widest_gap {ranges low high} {
+  set best [list $low $low]
+  set start $low
+  foreach range [concat [lsort -real -index 0 $ranges] [list [list $high $high]]] {
+    lassign $range from to
+    set end [expr {min($from, $high)}]
+    if {$end - $start > [lindex $best 1] - [lindex $best 0]} {
+      set best [list $start $end]
+    }
+    set start [expr {max($start, $to)}]
+  }
+  return $best
+}
+
+# Tracks of a layer in [low, high] that the ranges leave free
+proc free_tracks {layer low high ranges} {
+  global track_offset track_pitch
+  set count 0
+  for {set place [expr {$track_offset($layer) + ceil(($low - $track_offset($layer)) / $track_pitch($layer)) * $track_pitch($layer)}]} \
+      {$place <= $high} {set place [expr {$place + $track_pitch($layer)}]} {
+    set free 1
+    foreach range $ranges {
+      if {$place > [lindex $range 0] - 0.06 && $place < [lindex $range 1] + 0.06} {
+        set free 0
+        break
+      }
+    }
+    incr count $free
+  }
+  return $count
+}

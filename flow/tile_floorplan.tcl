@@ -29,32 +29,37 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $tile_margin_x $tile_margin_y [expr {$tile_margin_x + $core_width}] [expr {$tile_margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Strap ranges that pins must keep off
-set m6_blocked {}
-for {set y [expr {$tile_margin_y + $tile_m6_offset}]} {$y < $die_height} {set y [expr {$y + $tile_m6_pitch}]} {
-  lappend m6_blocked [list $y [expr {$y + 2 * $tile_m6_width + $tile_m6_spacing}]]
-}
-set m5_blocked {}
-for {set x [expr {$tile_margin_x + $tile_m5_offset}]} {$x < $die_width} {set x [expr {$x + $tile_m5_pitch}]} {
-  lappend m5_blocked [list $x [expr {$x + 2 * $tile_m5_width + $tile_m5_spacing}]]
-}
+# Taps and the power grid first: the pins keep off its straps
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+source $::env(FLOW_DIR)/tile_pdn.tcl
+set m6_blocked [strap_ranges M6]
+set m5_blocked [strap_ranges M5]
 
-# West edge: payload below on M6 and M4, PHV above on M4
+# West edge: payload below on M6 between the trunk bands and on M4, PHV above on M4
+set low [expr {$tile_margin_y + [lindex $tile_payload_band 0] * $core_height}]
+set high [expr {$tile_margin_y + [lindex $tile_payload_band 1] * $core_height}]
+set band_ranges {}
+foreach band $bands {
+  lappend band_ranges [list [expr {[lindex $band 0] + $core_low}] [expr {[lindex $band 1] + $core_low}]]
+}
+lassign [widest_gap $band_ranges $low $high] m6_low m6_high
+set m6_slots [free_tracks M6 $m6_low $m6_high $m6_blocked]
 set payload [bus_ports pay_in*]
+set m6_share [expr {min(0.5, floor($m6_slots / 2.0) / [llength $payload])}]
 set payload_m6 {}
 set payload_m4 {}
 set index 0
 foreach port $payload {
-  if {$index % 2 == 0} {
+  if {floor(($index + 1) * $m6_share) > floor($index * $m6_share)} {
     lappend payload_m6 $port
   } else {
     lappend payload_m4 $port
   }
   incr index
 }
-set low [expr {$tile_margin_y + [lindex $tile_payload_band 0] * $core_height}]
-set high [expr {$tile_margin_y + [lindex $tile_payload_band 1] * $core_height}]
-spread_pins $payload_m6 M6 west $low $high $m6_blocked
+puts [format "tile pins: payload %d on M6 (%.2f to %.2f um), %d on M4" \
+        [llength $payload_m6] $m6_low $m6_high [llength $payload_m4]]
+spread_pins $payload_m6 M6 west $m6_low $m6_high $m6_blocked
 spread_pins $payload_m4 M4 west $low $high
 
 set low [expr {$tile_margin_y + [lindex $tile_phv_band 0] * $core_height}]
@@ -86,13 +91,7 @@ spread_pins [lrange $results 0 [expr {$half - 1}]] M5 south $tile_margin_x [expr
 spread_pins [lrange $results $half end] M5 south [expr {$middle + 8.0}] [expr {$tile_margin_x + $core_width}] $m5_blocked
 spread_pins $control M5 south [expr {$middle - 8.0}] [expr {$middle + 8.0}] $m5_blocked
 
-# Taps
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
-
 # Scan flops
 source $::env(FLOW_DIR)/scan_swap.tcl
-
-# Power grid
-source $::env(FLOW_DIR)/tile_pdn.tcl
 
 write_db $::env(OUT_DB)

@@ -12,14 +12,25 @@ set tile_margin_y 1.08
 set tile_payload_band {0.04 0.46}
 set tile_phv_band {0.50 0.97}
 
-# Grid: M5 and M6 strap pairs (VDD then VSS)
+# Grid: M5 strap pairs (VDD then VSS) over the whole core
 set tile_m5_width 0.504
 set tile_m5_spacing 0.1
 set tile_m5_pitch 5.4
 set tile_m5_offset 0.3
+
+# M6 trunks under the three bump rows: strap pairs at the widest M6 width, close together, in a
+# band of each row; current enters the tile only there
+source $::env(FLOW_DIR)/bumps.tcl
+set tile_band_height 19.0
+set tile_trunk_width 0.544
+set tile_trunk_spacing 0.1
+set tile_trunk_pitch 1.6
+
+# Between the bands, M6 strap pairs on the 5.4 um grid that the top's M6 straps share
 set tile_m6_width 0.544
 set tile_m6_spacing 0.1
 set tile_m6_pitch 5.4
 set tile_m6_offset 0.513
+set tile_m6_clearance 0.5
 
 set tap_distance 25

@@ -4,17 +4,14 @@
 set top_head_width 40.0
 set top_tail_width 35.0
 set top_channel 6.0
-set top_tile_south 20.0
 set top_north_margin 6.0
 set top_least_height 135.0
 set top_margin 1.08
 # Tile origins stay on a common multiple of the M4/M5 (0.048) and M6/M7 (0.064) track pitches
 set top_tile_grid 0.192
 
-# Bumps: 50 um pitch from 25 um, 20 um M9 landing squares, VDD where column + row is even
-set bump_pitch 50.0
-set bump_first 25.0
-set bump_size 20.0
+# Bumps and the tile row's south edge
+source $::env(FLOW_DIR)/bumps.tcl
 
 # Grid straps (width, spacing between VDD and VSS, pitch, offset from the core's corner)
 # M6 follows the tile's own M6 straps, so that pins placed clear of the tile's straps are clear of the
