@@ -248,20 +248,92 @@ signoff: gds
 	$(MAKE) check-xprop LEVEL=phv_tile
 	$(MAKE) check-xprop LEVEL=phv_top
 
-# Hand-off views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC
-HANDOFF := $(BUILD)/handoff
+# Hand-off views for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+# The top's GDS holds the tile merged in, and its Liberty is written over the tile's view of the same corner.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(foreach level,phv_tile phv_top,$(addprefix $(HANDOFF)/$(level),.gds .lef .v \
+                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
+                     $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))) \
+                 $(HANDOFF)/sources.sha256
+handoff_layout = $(LAYOUT) -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
 .PHONY: handoff
-handoff: gds views
-	mkdir -p $(HANDOFF)
-	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/views/phv_tile.lef $(TILE)/views/phv_tile_*.lib $(HANDOFF)/
-	cp $(TOP)/final.gds $(HANDOFF)/phv_top.gds
-	cp $(TOP)/final.v $(HANDOFF)/phv_top.v
-	mv $(HANDOFF)/final.gds $(HANDOFF)/phv_tile.gds
-	mv $(HANDOFF)/final.v $(HANDOFF)/phv_tile.v
-	cp constraints/phv_tile.sdc constraints/phv_top.sdc $(HANDOFF)/
-	for corner in SS FF; do \
-	  LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$(TILE)/final.odb CORNER=$$corner OUT_SPEF=$(HANDOFF)/phv_tile_$$corner.spef \
-	  $(LAYOUT) -threads $(THREADS) flow/spef.tcl > $(HANDOFF)/spef_tile_$$corner.log 2>&1 || exit 1; \
-	  LEVEL=phv_top SDC=constraints/phv_top.sdc IN_DB=$(TOP)/final.odb CORNER=$$corner OUT_SPEF=$(HANDOFF)/phv_top_$$corner.spef \
-	  $(TOP_VIEWS) $(LAYOUT) -threads $(THREADS) flow/spef.tcl > $(HANDOFF)/spef_top_$$corner.log 2>&1 || exit 1; \
-	done
+handoff: gds views $(HANDOFF_FILES)
+
+# Layouts, netlists and the tile's views as built
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/,phv_tile.gds phv_top.gds phv_tile.v phv_top.v phv_tile.lef)
+$(HANDOFF)/phv_tile.gds: $(TILE)/final.gds
+$(HANDOFF)/phv_top.gds: $(TOP)/final.gds
+$(HANDOFF)/phv_tile.v: $(TILE)/final.v
+$(HANDOFF)/phv_top.v: $(TOP)/final.v
+$(HANDOFF)/phv_tile.lef: $(TILE)/views/phv_tile.lef
+$(HANDOFF_COPIES):
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/phv_tile_%.lib: $(TILE)/views/phv_tile_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# Top: abstract and timing views, one session for each corner
+$(HANDOFF)/phv_top.lef: $(TOP)/final.odb $(TILE)/views/phv_tile.lef flow/views.tcl
+	mkdir -p $(HANDOFF)/logs
+	LEVEL=phv_top SDC=constraints/phv_top.sdc IN_DB=$< OUT_LEF=$@ PHV_NO_DRIVERS=1 CORNER=SS $(TOP_VIEWS) \
+	$(call handoff_layout,flow/views.tcl,$(HANDOFF)/logs/phv_top_lef.log)
+$(HANDOFF)/phv_top_%.lib: $(TOP)/final.odb $(TILE)/views/phv_tile_%.lib flow/views.tcl
+	mkdir -p $(HANDOFF)/logs
+	LEVEL=phv_top SDC=constraints/phv_top.sdc IN_DB=$< OUT_LIB=$@ PHV_NO_DRIVERS=1 CORNER=$* $(TOP_VIEWS) \
+	$(call handoff_layout,flow/views.tcl,$(HANDOFF)/logs/phv_top_$*_lib.log)
+
+# Parasitics
+# ASAP7 has one set of extraction rules, so every corner gets the same SPEF.
+$(HANDOFF)/phv_tile_SS.spef: $(TILE)/final.odb flow/spef.tcl
+	mkdir -p $(HANDOFF)/logs
+	LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$< CORNER=SS OUT_SPEF=$@ \
+	$(call handoff_layout,flow/spef.tcl,$(HANDOFF)/logs/phv_tile_spef.log)
+$(HANDOFF)/phv_top_SS.spef: $(TOP)/final.odb flow/spef.tcl
+	mkdir -p $(HANDOFF)/logs
+	LEVEL=phv_top SDC=constraints/phv_top.sdc IN_DB=$< CORNER=SS OUT_SPEF=$@ $(TOP_VIEWS) \
+	$(call handoff_layout,flow/spef.tcl,$(HANDOFF)/logs/phv_top_spef.log)
+$(HANDOFF)/%_TT.spef: $(HANDOFF)/%_SS.spef
+	cp $< $@
+$(HANDOFF)/%_FF.spef: $(HANDOFF)/%_SS.spef
+	cp $< $@
+
+# Constraints for each mode and corner, with the clock arrivals of the port budgets as numbers
+handoff_sdc_vars = PHV_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_SDC=$@
+$(HANDOFF)/phv_tile_%.sdc: $(TILE)/final.odb constraints/phv_tile.sdc flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF)/logs
+	LEVEL=phv_tile SDC=constraints/phv_tile.sdc IN_DB=$< $(handoff_sdc_vars) \
+	$(call handoff_layout,flow/handoff_sdc.tcl,$(HANDOFF)/logs/phv_tile_$*_sdc.log)
+$(HANDOFF)/phv_top_%.sdc: $(TOP)/final.odb constraints/phv_top.sdc flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF)/logs
+	LEVEL=phv_top SDC=constraints/phv_top.sdc IN_DB=$< $(handoff_sdc_vars) $(TOP_VIEWS) \
+	$(call handoff_layout,flow/handoff_sdc.tcl,$(HANDOFF)/logs/phv_top_$*_sdc.log)
+
+# Contents of the sources, which a sign-off report's inputs must match for the hand-off check
+$(HANDOFF)/sources.sha256: $(TILE)/final.def $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.def $(TOP)/final.gds
+	mkdir -p $(@D)
+	sha256sum $^ > $@
+
+# Hand-off views timed afresh, each mode and corner, against the sign-off report of each level
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_CHECK ?= $(CHECKS_OUT)/handoff_timing
+.PHONY: handoff-check handoff-check-selftest
+handoff-check:
+	@status=0; for level in phv_tile phv_top; do \
+	  out=$(HANDOFF_CHECK)/$$level; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    log=$$out/$$mode/$$corner/sta.log; mkdir -p $$(dirname $$log); \
+	    LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/$$level/report.json \
+	    REPORT_DIR=$$out $(STA_SESSION) checks/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|handoff_timing) ' $$log || { echo "FAIL handoff_timing $$level $$mode $$corner: no verdict in $$log"; status=1; }; \
+	  done; done; \
+	  LEVEL=$$level SUMMARY=1 HANDOFF=$(HANDOFF) SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/$$level/report.json REPORT_DIR=$$out \
+	  $(STA_SESSION) checks/handoff_timing.tcl > $$out/summary.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|handoff_timing) ' $$out/summary.log || { echo "FAIL handoff_timing $$level: no verdict in $$out/summary.log"; status=1; }; \
+	done; exit $$status
+
+handoff-check-selftest:
+	HANDOFF=$(HANDOFF) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) checks/handoff_selftest.sh $(CHECKS_OUT)/handoff_selftest
