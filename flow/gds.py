@@ -27,8 +27,11 @@ top = layout.top_cell()
 # Layout of the cells
 sources = [os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds")] + macro_gds
 library = db.Layout()
+# A tile's GDS holds the kit's cells too: keep the first copy of each, or their shapes add up twice
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in sources:
-    library.read(path)
+    library.read(path, merge)
 
 missing = []
 for cell in list(layout.each_cell()):
