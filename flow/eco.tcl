@@ -11,6 +11,19 @@ with_hold_cells {
     -route_args [list -output_drc $reports/eco_drc.rpt]
 }
 
+# Nets routed again from M2 up: their M1 wiring broke the kit's V0.M1.AUX.3 rule in sign-off's DRC,
+# which the router does not check
+set reroute [dict get {phv_tile {M6 {_15548_}} phv_top {M7 {}}} $::env(LEVEL)]
+lassign $reroute top_layer nets
+if {[llength $nets] > 0} {
+  global_route -start_incremental
+  foreach name $nets {
+    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/reroute_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
+}
+
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose

@@ -46,10 +46,15 @@ proc load_constraints {{tree_built 0}} {
 # Weak cells and the flops without a scan twin stay out of every repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* ICG*}
 
-# Hold repair may use the kit's delay cells, which pad a path at a fraction of a buffer chain's
-# power and area; every other step keeps off them
+# In a tile, hold repair may use the kit's delay cells, which pad a path at a fraction of a buffer
+# chain's power and area; every other step keeps off them. The top pads with buffers: there the
+# delay cells saved no cells and crowded the head until its routing no longer closed.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc with_hold_cells {script} {
+  if {$::env(LEVEL) ne "phv_tile"} {
+    uplevel 1 $script
+    return
+  }
   unset_dont_use $::hold_cells
   uplevel 1 $script
   set_dont_use $::hold_cells
