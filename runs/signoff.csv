@@ -4,18 +4,18 @@ phv_tile,bench_egress_mpps,675.04
 phv_tile,bench_ingress_mpps,675.04
 phv_tile,bench_virus_end_ns,32085.3
 phv_tile,bench_virus_start_ns,23044.7
-phv_tile,cell_area_um2,5633.29
+phv_tile,cell_area_um2,5284.56
 phv_tile,core_area_um2,9272.21
 phv_tile,die_area_um2,9698.76
 phv_tile,excepted_endpoints,0
 phv_tile,exceptions,2
-phv_tile,hold_slack_ns,0.004255
+phv_tile,hold_slack_ns,0.000975
 phv_tile,period_ns,0.7407
-phv_tile,power_mw,39.3635
-phv_tile,setup_slack_ns,0.012242
+phv_tile,power_mw,36.7442
+phv_tile,setup_slack_ns,0.038654
 phv_tile,synth_cells,24704
 phv_tile,timed_endpoints,34722
-phv_tile,wire_length_um,322170
+phv_tile,wire_length_um,314611
 phv_top,bench_cycles,43366
 phv_top,bench_egress_mpps,675.04
 phv_top,bench_ingress_mpps,675.04
