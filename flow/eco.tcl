@@ -6,8 +6,11 @@ load_constraints 1
 set reports $::env(REPORT_DIR)
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Sign-off read the top's head input paths 4.4 ps worse than this extraction does, so the top keeps
+# more hold in hand than the tile
+set eco_hold_margin [expr {$::env(LEVEL) eq "phv_top" ? 6 : 2}]
 with_hold_cells {
-  repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $rules] \
+  repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules] \
     -route_args [list -output_drc $reports/eco_drc.rpt]
 }
 
