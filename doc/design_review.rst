@@ -103,8 +103,9 @@ where a fix is given.
        is at mid-height. The 2.4% budget is split as 1.8% tile and 0.6% top,
        since the top has 48 bumps and M8 and M9 free for power.
      - The IR checks of the tile and top sign-off runs with the virus
-       activity. The tile run uses ``u_tile_5``, the copy fed at the fewest
-       points of one rail. The other seven alignments have not been run.
+       activity, the tile's at each of the eight alignments; the worst one
+       (``u_tile_6``) is the copy in the tile's configuration. The tile's
+       share is not met (see the run records and ``signoff/pending``).
    * - R8
      - serious
      - A tile that meets 60 ps of skew can still fail the sign-off check
@@ -119,10 +120,11 @@ where a fix is given.
      - The tile outline (78 by 109 um) did not follow from the cell area
        then given (4,600 um2 over 0.60 gives 74 by 104 um), so the tile
        would sit at 54% utilization.
-     - The core is 1.36 times the synthesized cell area over 0.60, where the
+     - The core is 1.40 times the synthesized cell area over 0.60, where the
        factor covers scan flops, taps, the clock tree and repair buffers.
-       With 3,971 um2 synthesized that is 80.19 by 112.32 um. The routed
-       tile came to 59.5% (see the run records).
+       With 3,971 um2 synthesized that is 81.38 by 113.94 um. The routed
+       tile came to between 57.5% and 61.2% as hold repair changed (see the
+       run records).
      - The floorplan check in CI (utilization, aspect).
    * - R10
      - minor
@@ -134,9 +136,10 @@ where a fix is given.
        derates.
    * - R11
      - not adopted
-     - The specification's cell ceilings (74,000 per tile, 48,000 at the
-       top) are twice the estimates, so the size check would pass a tile
-       far above 37,000 cells.
+     - The specification's first cell ceilings (74,000 per tile, 48,000 at
+       the top) were twice the estimates, so the size check would pass a
+       tile far above 37,000 cells. The ceilings are now 50,000 and 20,000,
+       twice the sizes synthesized at 18 columns.
      - None. The requirements give estimates, not limits, and synthesis
        settings alone move a count by half. The size is set by
        ``NUM_COLUMNS`` toward 37,000, and the README reports the synthesized

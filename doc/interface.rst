@@ -67,14 +67,14 @@ phv_top
      - in
      - 175
      - shift
-     - 5.3 ns
+     - 5 ns in shift, 74.1 ps in ``func`` (bit 174 500 ps)
      - south, bits 20\ *k* to 20\ *k*\ +19 below tile *k*, bits 160 to 173
        beside the flops of their chains, bit 174 below the head
    * - ``scan_out``
      - out
      - 175
      - shift
-     - 5.3 ns
+     - as ``scan_in``
      - as ``scan_in``
    * - ``par_valid``
      - in
@@ -263,13 +263,13 @@ the bus at its pins.
      - in
      - 20
      - shift
-     - 5.3 ns
+     - 5.05 ns in shift, 124.1 ps in ``func``
      - south, M5
    * - ``scan_out``
      - out
      - 20
      - shift
-     - 5.3 ns
+     - as ``scan_in``
      - south, M5
    * - ``phv_in_valid``, ``phv_in_thread``
      - in
@@ -690,6 +690,37 @@ register returns the new value. The top drives at most one tile's
 Where requests meet
 ===================
 
+Parser and traffic manager
+--------------------------
+
+The parser and the traffic manager have their own skids and their own
+slots, so neither ever waits for the other. Both can transfer at the same
+edge, and when both threads have a PHV waiting, each goes out in the next
+slot of its own thread, one cycle apart. A thread never takes the other
+thread's slot, even when that slot would go out idle.
+
+A PHV is taken only at an edge where valid and ready are both 1. While a
+skid holds two PHVs its ready is 0, and a parser that keeps ``par_valid`` at
+1 transfers its PHV at the edge after the oldest PHV of the skid has moved
+into the head register. No PHV is taken twice or lost, and a PHV that the
+parser withdraws while ``par_ready`` is 0 was never taken. ``par_phv`` is
+sampled only at a transfer, so it may change while ``par_ready`` is 0. The
+traffic manager's port behaves alike.
+
+Dependency checker
+------------------
+
+A slot is compared only with the previous two slots of its own thread in
+the same tile. When both of them accessed the slot's index, ``byp_sel`` is
+``01`` and names the younger access. Slots of the other thread never match,
+even with the same index. An idle slot, or a slot of a thread whose
+``idx_enable`` is 0, takes its place in the history as an entry without an
+access. The slot after it can still match the slot before it and get
+``10``, and an access three slots back is never seen. A write to ``idx``
+leaves the history as it is, and the next two slots of that thread are
+still compared with indices taken under the old index source. A core reset
+empties the history.
+
 Map writes during traffic
 -------------------------
 
@@ -709,22 +740,27 @@ result map. For example, with a source write and a result map write to
 thread 0 in cycles 100 and 101, a thread 0 slot with c0 in cycle 98 uses the
 old source map and the new result map, and one with c0 in cycle 104 uses
 both new maps. Software avoids the mixed case by writing a thread's maps
-while that thread is idle. Map writes leave the dependency history alone, and
-its entries keep the indices they were taken with.
+while that thread is idle. A write to one thread's maps never changes a slot
+of the other thread, and a read changes nothing that a slot uses.
 
-At the top, cycle *t* is not visible. A testbench there accepts any *t*
-between the capture of the request (R0) and its ``reg_ack``, the same *t*
-for every PHV of the thread in that tile.
+At the top, an access reaches tile *k*'s pins in cycle C4 + *k* of the
+handshake table, so *t* = C4 + *k*. C4 is not visible at the ports, and a
+testbench there accepts any *t* between the capture of the request (R0) and
+its ``reg_ack``, the same *t* for every PHV of the thread in that tile.
 
-Back-to-back accesses
----------------------
+Register accesses to one address
+--------------------------------
 
-Accesses are carried out one at a time in the order of their requests. A
-request raised while the port is not yet idle waits with ``reg_req`` high
-and is captured as soon as the port is idle. Its write reaches the tile
-before ``reg_ack`` rises, so a read that follows a write to the same address
-returns the written value, and of two writes to one address the second
-stays.
+Accesses are carried out one at a time in the order of their requests, and
+the handshake lets no request start before the previous one is
+acknowledged, so two accesses never meet on the configuration bus or in a
+register. A request raised while the port is not yet idle waits with
+``reg_req`` high and is captured as soon as the port is idle. A write
+reaches its tile before its ``reg_ack`` rises, so a read that follows a
+write to the same address returns the written value, and of two writes to
+one address the second stays. A write to INFO or to an unmapped address
+changes nothing and is acknowledged like any other access, and a read there
+returns what section "Addresses" gives.
 
 Core reset
 ----------
@@ -763,11 +799,11 @@ third when ``rst_n`` falls within a flop's setup window of the first.
 PHVs in flight are either delivered or discarded. Per thread, the PHVs
 delivered after ``rst_n`` falls are the oldest of those accepted before the
 reset, in order, and the rest are discarded, including a PHV accepted at
-edge E+1. None is delivered twice, and no PHV accepted before the reset reaches a
-deparser after the reset has ended. Which PHVs fall on which
-side depends on where they stand, and a testbench checks the rule rather
-than a count. A PHV offered while ``par_ready`` is 0 is not taken, and the
-parser keeps offering it.
+edge E+1. None is delivered twice, and no PHV accepted before the reset
+reaches a deparser after the reset has ended. Which PHVs fall on which side
+depends on where they stand, and a testbench checks the rule rather than a
+count. A PHV offered while ``par_ready`` is 0 is not taken, and the parser
+keeps offering it.
 
 A core reset does not touch the ``reg_clk`` side or the core side's
 handshake flags. For a register access that overlaps it:
@@ -782,7 +818,8 @@ handshake flags. For a register access that overlaps it:
      - acknowledged normally, possibly while the core domain is in reset
    * - write already sent to the tile
      - not repeated, and the tile's reset leaves the register at its reset
-       value. ``reg_ack`` rises once, after the reset ends.
+       value. ``reg_ack`` rises once, 17 cycles after the issue as for any
+       access, which can be while the core domain is still in reset.
    * - write not yet sent
      - carried out once after the reset, so the register keeps the written
        value. ``reg_ack`` rises once, after the reset ends.
@@ -807,17 +844,21 @@ Register port reset
 ``reg_clk`` edge after it falls. ``reg_ack`` and ``reg_rdata`` go to 0 and
 the captured request is dropped. While the port is in reset it captures no
 request. The core side's handshake flags are reset through their own
-synchronizer on ``clk`` within a few ``clk`` cycles. An access that the core
-side had already registered (C3) is finished, so a write reaches its tile and
-a read fills the read data register, but it is not acknowledged. An access in
-flight when ``reg_rst_n`` falls is thus carried out once or not at all, and a
-read-back shows which.
+synchronizer at the third or fourth ``clk`` edge after ``reg_rst_n`` falls.
+An access that the core side has issued (C4) by then is finished, so a
+write reaches its tile and a read fills the read data register, but it is
+not acknowledged. An access not yet issued is dropped. Apart from the cycle
+between C3 and C4, an access waits for its issue only while the core domain
+is in reset. An access in flight when ``reg_rst_n`` falls is thus carried
+out once or not at all, and a read-back shows which.
 
 PHV traffic, the readies and the maps are not affected, apart from a write
-that the core side had already started. After ``reg_rst_n`` rises, a
-``reg_req`` that is 1, whether raised in the first cycle after the release or
-held through the reset, is captured by the eighth ``reg_clk`` edge and
-completes as a new access.
+that the core side had already issued. After ``reg_rst_n`` rises, a
+``reg_req`` that is 1, whether raised in the first cycle after the release
+or held through the reset, is captured by the eighth ``reg_clk`` edge and
+completes as a new access. A requester that holds ``reg_req`` through the
+reset therefore has its access carried out again, even if it was carried
+out before the reset.
 
 Both resets
 -----------
@@ -827,3 +868,8 @@ behaves as above, no access is pending, and every control output is known
 once the reset has taken effect: ``par_ready``, ``tm_ready``, every valid
 output and ``reg_ack`` are 0, ``opd_thread`` is 0 and ``byp_sel`` is
 ``00``.
+
+The two resets may be asserted and released in any order. When they
+overlap at other times, each domain again behaves as above, and an access
+that is waiting for the end of a core reset when the handshake flags reset
+is dropped.

@@ -427,18 +427,22 @@ Floorplan
 Tile outline
 ------------
 
-The tile's core is 1.36 times the synthesized cell area over 0.60
+The tile's core is 1.40 times the synthesized cell area over 0.60
 utilization, with the west and east edges 1.4 times the north and south
-edges. The factor of 1.36 covers the SDFH swap, the taps, the clock tree and
-the repair buffers, but no fill.
+edges. The factor of 1.40 covers the SDFH swap, the taps, the clock tree and
+the repair buffers, but no fill. A first factor of 1.36 left the routed tile
+at 59.5%.
 
-With 3,971 um2 synthesized at 18 columns, the core is 1.36 x 3,971 / 0.60 =
-9,001 um2. The width is the square root of 9,001 / 1.4, or 80.18 um, which
-rounds up to 1,485 sites of 0.054 um (80.19 um). The height is 1.4 times
-that, 112.27 um, which rounds up to 416 rows of 0.27 um (112.32 um). The core
-is then 80.19 by 112.32 um (9,007 um2), and a 1.08 um margin on every side
-gives a die of 82.35 by 114.48 um. The routed tile's utilization came to
-59.5% (see the run records). The tile routes on M1 to M6.
+With 3,971 um2 synthesized at 18 columns, the core is 1.40 x 3,971 / 0.60 =
+9,266 um2. The width is the square root of 9,266 / 1.4, or 81.35 um, which
+rounds up to 1,507 sites of 0.054 um (81.38 um). The height is 1.4 times
+that, 113.93 um, which rounds up to 422 rows of 0.27 um (113.94 um). The core
+is then 81.38 by 113.94 um (9,272 um2), and a 1.08 um margin on every side
+gives a die of 83.54 by 116.10 um (9,699 um2). The routed tile holds 5,633
+um2 of cells, 61.2% of its core (tile sign-off run 3). The specification's
+limit on the die follows from that figure: 5,633 / 0.60 = 9,388 um2 of core
+at the same aspect is 81.9 by 114.6 um, or 84.0 by 116.8 um with the margin,
+and the die is held to 9,900 um2. The tile routes on M1 to M6.
 
 Tile pins
 ---------
@@ -474,9 +478,13 @@ The pins on M5 and M6 keep off the tile's straps on those layers.
      - 407
      - M5
 
-The west edge is the crowded one. On 112.32 um there are 2,340 M4 tracks
-(0.048 um pitch) and 1,755 M6 tracks (0.064 um pitch). The M6 straps take
-0.672 um of every 5.4 um, which blocks about 12% of M6. Per band:
+The west edge is the crowded one. On 113.94 um there are 2,373 M4 tracks
+(0.048 um pitch) and 1,780 M6 tracks (0.064 um pitch). The M6 straps of
+the present grid (*nantokite-phv integration notes*, section "Grid") block
+about half of M6, since the trunks under the bump rows fill three bands of
+19 um, and the M5 straps block 21% of M5. The payload's M6 pins therefore
+sit in the 31 um between the two lower trunks, as many as fit on every
+other free track, and the rest of the payload goes to M4. Per band:
 
 .. list-table::
    :header-rows: 1
@@ -486,46 +494,49 @@ The west edge is the crowded one. On 112.32 um there are 2,340 M4 tracks
      - Pins
      - Free tracks
      - Tracks used
-   * - PHV, M4, 52.8 um
+   * - PHV, M4, 53.6 um
      - 642
-     - 1,100
+     - 1,115
      - 58%
-   * - payload, M4, 47.2 um
-     - 320
-     - 983
-     - 33%
-   * - payload, M6, 47.2 um
-     - 320
-     - about 645
+   * - payload, M4, 47.9 um
+     - 452
+     - 997
+     - 45%
+   * - payload, M6, 31.0 um between trunks
+     - 188
+     - 377
      - 50%
 
-The north edge has 578 pins against 1,670 M5 tracks, less about 6% for the
-M5 straps.
+The north edge has 578 pins against 1,695 M5 tracks, or about 1,348 clear
+of the M5 straps (43% used).
 
 The pin order is chosen so that placement follows the data without regions.
 The operand pins draw the crossbar and ``opd`` north, each column under its
 pins, and the PHV copies run from ``in`` at the west edge to ``out`` at the
-east edge. The payload routes on M6 and M4 across the tile, above the
+east edge. The payload routes on M4 and M6 across the tile, above the
 crossbar's wiring on M2 to M5.
 
 Top
 ---
 
 The tiles stand in a row, tile 0 at the west. Tile *k* has its origin at
-x = 40.128 + 88.512\ *k* um and y = 20.16 um. The origins sit on a 0.192 um
+x = 40.128 + 89.664\ *k* um and y = 20.16 um. The origins sit on a 0.192 um
 grid, which is a multiple of both the M4/M5 and the M6/M7 track pitch, so the
-tile pins stay on the top's tracks. The step of 88.512 um is the tile's
-82.35 um plus a 6 um channel, rounded up to that grid, and leaves channels
-of 6.16 um. Each tile's east pins face the next tile's west pins straight
-across the channel. The channels hold no rows and no straps, and the PHV
-and payload cross them pin to pin on M4 and M6.
+tile pins stay on the top's tracks. The step of 89.664 um is the tile's
+83.54 um plus a 6 um channel, rounded up to that grid, and leaves channels
+of 6.13 um against the specification's 10 um. Each tile's east pins face
+the next tile's west pins straight across the channel. The channels hold no
+rows and no straps, and the PHV and payload cross them pin to pin on M4 and
+M6.
 
 The head region (40 um) at the west end holds ``u_head``, ``u_regport`` and
 the reset synchronizers, and the tail region (about 35 um) at the east end
 holds ``u_tail``. The south margin below the tiles carries the reset copies
-and the configuration bus stages. The die is 40.128 + 7 x 88.512 + 82.35 +
-35 = 777.06 um wide, 777.11 um on the site grid, and 20.16 + 114.48 + 6 =
-140.64 um tall, 140.67 um on the row grid.
+and the configuration bus stages. The die is 40.128 + 7 x 89.664 + 83.54 +
+35 = 786.31 um wide, 786.35 um on the site grid, and 20.16 + 116.10 + 6 =
+142.26 um tall, 142.29 um on the row grid. That is 111,889 um2 against the
+114,000 um2 that the specification allows for eight tiles at their limit,
+channels of at most 10 um, the head and the tail.
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The top's ports
 face the logic they serve:
@@ -560,26 +571,26 @@ The head and the tail are narrow for their pins. The 642 ``par_*`` pins
 have 38.0 um above the head, which is 793 M5 and 594 M7 tracks, and the 641
 ``dep_ing_*`` pins have 33.0 um above the tail, 687 and 515 tracks. They
 use 40% and 54% of the head's tracks and 47% and 62% of the tail's. The M7
-straps take 1.216 um of every 4.32 um, so the tail's M7 pins fill about 86%
-of the free M7 tracks there. ``tm_*`` and ``dep_egr_*`` below are the same.
+straps block 28% of M7, so the tail's M7 pins fill about 86% of the free M7
+tracks there. ``tm_*`` and ``dep_egr_*`` below are the same.
 
 Bumps
 -----
 
 Supply enters only through bumps on a 50 um pitch over the whole die, the
 first at 25 um from the south-west corner. VDD stands where the column and
-row numbers add to an even number, and VSS elsewhere. On 777.11 by 140.67 um
+row numbers add to an even number, and VSS elsewhere. On 786.35 by 142.29 um
 that gives 16 columns and 3 rows, 24 VDD and 24 VSS bumps. Each bump lands
 on a 20 um square of M9.
 
 The die height is chosen so that all three rows (at 25, 75 and 125 um) fall
-on every tile, which spans 20.16 to 134.64 um. A tile is 82.35 um wide, so
+on every tile, which spans 20.16 to 136.26 um. A tile is 83.54 um wide, so
 one or two bump columns lie fully over it, with parts of the squares of the
 next columns at its edges. Under one column its three bumps alternate, and
 the scarcer rail's single bump sits at mid-height. If only two rows fell on
 a tile, such a copy would get one rail from a single bump at a corner, which
 no M5 and M6 grid can carry within the tile's share of the IR budget.
-Because the tile pitch (88.512 um) does not match the bump pitch, each of
+Because the tile pitch (89.664 um) does not match the bump pitch, each of
 the eight copies sits differently under the bumps.
 
 
@@ -635,65 +646,41 @@ The top's share is the smaller one because M7 over the tiles and all of M8
 and M9 are free for power, while each strap in the tile takes a signal
 track. The power corner is SS, as for the other targets.
 
-The grids of both levels are listed below. Each strap is a pair, VDD then
-VSS, with the gap between them.
+The tile has M1 and M2 rails along its rows, M5 straps from south to north,
+and M6 straps, which are its supply pins. The top has the same rails and M5
+and M6 straps for its own cells, M7 straps over the whole die that are
+joined to the tiles' M6 pins (twice as many over the tile row), an M8 mesh,
+and M9 only inside the bump squares. Each strap is a pair, VDD then VSS.
+The widths, spacings and pitches are kept in one table in *nantokite-phv
+integration notes*, section "Grid", together with the measured drops.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 18 20 12 40
+A tile is fed only where the top's bump squares lie over it, and because the
+tile step (89.664 um) is no multiple of the bump pitch, each copy sits
+differently under the bump columns. The bump rows, though, fall at the same
+heights in every copy: 25 + 50\ *k* um in the top, or 4.84, 54.84 and
+104.84 um in a tile whose row starts at 20.16 um. The tile's M6 is therefore
+shaped by the rows. Under each row a 19 um band is filled with pairs of the
+widest M6 (0.544 um) at a 1.6 um pitch, a trunk that takes the current from
+every square in that row and carries it east and west. Between the bands the
+pairs are 5.4 um apart, on the grid that the top's M6 shares, so a pin clear
+of the tile's straps is clear of the top's too. The M5 straps carry the
+current from the trunks to the rows between them. For example, a cell midway
+between two rows is 25 um from a trunk, and reaches it over an M5 strap of
+0.504 um (0.92 ohm/um).
 
-   * - Level
-     - Layer
-     - Width, gap (um)
-     - Pitch (um)
-     - Use
-   * - tile
-     - M1, M2
-     - rails
-     - 0.54
-     - along the rows
-   * - tile
-     - M5
-     - 0.12, 0.072
-     - 5.4
-     - takes about 6% of M5
-   * - tile
-     - M6
-     - 0.288, 0.096
-     - 5.4
-     - the tile's supply pins
-   * - top
-     - M1, M2, M5, M6
-     - as the tile
-     - as the tile
-     - the top's own cells, M6 aligned with the tiles' M6 straps
-   * - top
-     - M7
-     - 0.544, 0.128
-     - 4.32
-     - joined to the tiles' M6 pins
-   * - top
-     - M8, M9
-     - 1.6, 1.0
-     - 5.2
-     - M9 only inside the bump squares
+The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the
+default pitch breaks the via spacing rule. M8 and M9 straps are 1 um apart,
+the rule for wires over 1 um wide. M9 is kept only inside the 20 um landing
+squares of its own net, and only in whole strap widths, since a piece cut
+along its length breaks the minimum step rule.
 
-The tile's straps are uniform over its core. Its pins keep off them, and
-because the top's M6 straps line up with the tile's, a pin clear of one is
-clear of the other. The vias between M6 and M7 use a cut pitch of 0.34 by
-0.08 um, because the default pitch breaks the via spacing rule. M8 and M9
-straps are 1 um apart, the rule for wires over 1 um wide. M9 is kept only
-inside the 20 um landing squares of its own net, and only in whole strap
-widths, since a piece cut along its length breaks the minimum step rule.
-
-The tile is fed at its M6 straps under the bump squares of its copy. The
-eight copies have eight alignments, and the sign-off configuration uses the
-copy fed at the fewest points of one rail (``u_tile_5``, 39 points on VSS).
-The other alignments have not been run. The top is fed at points along the
-M9 pieces inside the squares. The activity comes from the virus testbench
-run, with both threads valid every cycle, maps that flip each column's
-select between the threads, random containers and payload, results on every
-column and all eight tiles active.
+The tile is fed at its M6 straps under the bump squares of its copy, and
+every one of the eight alignments is run. The sign-off configuration uses
+the copy whose alignment gives the largest drop (``u_tile_6``). The top is
+fed at points along the M9 pieces inside the squares. The activity comes
+from the virus testbench run, with both threads valid every cycle, maps
+that flip each column's select between the threads, random containers and
+payload, results on every column and all eight tiles active.
 
 
 Timing budget
@@ -752,7 +739,9 @@ Top ports
 
 The specification's port budgets are the share of the period taken outside
 the block, counted from the mean clock arrival at the block's registers. The
-minimum delay is zero at all ports.
+minimum delay is zero at all ports. The constraints write each share in ps
+rounded up to 0.1 ps, so the parser's 45% of 740.7 ps (333.32 ps) becomes
+333.4 ps outside and leaves 740.7 - 333.4 = 407.3 ps inside.
 
 .. list-table::
    :header-rows: 1
@@ -764,12 +753,12 @@ minimum delay is zero at all ports.
      - Left inside (ps)
    * - ``par_*``, ``tm_*``, ``dep_*``
      - 45%
-     - 333.3
-     - 407.4
+     - 333.4
+     - 407.3
    * - ``pay_*``
      - 35%
-     - 259.2
-     - 481.5
+     - 259.3
+     - 481.4
    * - ``opd_*`` (output)
      - 40%
      - 296.3
@@ -777,7 +766,7 @@ minimum delay is zero at all ports.
    * - ``res_*`` (input), ``byp_*`` (output)
      - 50%
      - 370.4
-     - 370.4
+     - 370.3
    * - ``reg_*`` (on ``reg_clk``)
      - 2 ns
      - 2,000
@@ -805,13 +794,14 @@ constraints. The crossings are:
 The bound of 1.4 ns is safe because the held data settles before its
 qualifier has passed two synchronizer flops. The request flag and the held
 data are launched at the same ``reg_clk`` edge. The first synchronizer flop
-can take the flag at the next ``clk`` edge at the earliest, the second one
-edge later, and the core side registers the data one edge after that, so at
-least two full periods pass (2 x 740.7 = 1,481.4 ps against the bound of
-1,400 ps). That leaves about 80 ps for the skew between the two clocks'
-registers in the head region. On the way back the read data is loaded a
-cycle before the done flag rises and is taken into ``reg_rdata`` two ``reg_clk`` periods after
-the flag is first sampled, which leaves more than 10 ns.
+can take the flag at the next ``clk`` edge at the earliest (C1 in the
+handshake table of *nantokite-phv interface*), the second one edge later,
+and the core side first registers the data at C4, so at least three full
+periods pass (3 x 740.7 = 2,222 ps against the bound of 1,400 ps). On the
+way back the read data register takes its last bits at the same ``clk``
+edge at which the done flag rises (C21), and ``reg_rdata`` loads from it two
+``reg_clk`` periods after the flag is first sampled, which leaves more than
+10 ns.
 
 
 Sizes
@@ -829,8 +819,9 @@ comes nearest the estimate of 37,000 cells. The tile synthesizes to about
 near 37,000, so 18 is the nearest. The top's own logic comes to about 9,800
 cells against its estimate of 24,000. The planned size is corrected to these
 figures, and nothing is padded to reach the estimates (see the run records).
-The specification's cell ceilings are 74,000 per tile and 48,000 for the
-top, twice the estimates.
+The specification's cell ceilings follow the corrected sizes at about twice
+each: 2 x 24,700 = 49,400, held at 50,000 per tile, and 2 x 9,800 = 19,600,
+held at 20,000 for the top's own cells.
 
 At 18 columns each tile has 576 ``opd_data`` bits and 288 ``res_data`` bits.
 The top's ``opd_data`` is 4,608 bits (tile *k* at bits 576\ *k* upward) and
