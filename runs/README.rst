@@ -202,3 +202,113 @@ decided something is linked in the last column.
      -
      -
      - `IR at the bump feed <ir_straps.rst>`_
+   * - R6
+     - tile
+     - ECO, M6 trunks under the bump rows (T2)
+     - +33.9
+     - 0
+     - +3.5
+     - 0 (19.3% of the die over 100%)
+     - 0
+     - 5,328 (57.5%)
+     - `Tile grid <tile_grid.rst>`_
+   * - R7
+     - tile
+     - detailed route, placement density 0.60 (T3)
+     - +18.5
+     - 0
+     - +5.7
+     - 0 (17.8% over 100%)
+     - 0
+     -
+     - `Tile grid <tile_grid.rst>`_
+   * - R8
+     - tile
+     - detailed route, 0.696 um M5 risers (T4)
+     -
+     -
+     -
+     - 0 (22.9% over 100%)
+     - 209, stopped
+     -
+     - `Tile grid <tile_grid.rst>`_
+   * - SO4
+     - tile
+     - sign-off (tile of c55b683)
+     - +38.7
+     - 0
+     - +1.0
+     -
+     - 1 (V0.M1.AUX.3)
+     - 5,285 (57.0%)
+     - `Tile grid <tile_grid.rst>`_
+   * - SO5
+     - tile
+     - sign-off (tile of d6572f0)
+     - +38.7
+     - 0
+     - +1.0
+     -
+     - 0
+     - 5,285 (57.0%)
+     - `Top on the new tile <top_rebuild.rst>`_
+   * - R9
+     - top
+     - ECO, hold with delay cells
+     - +10.2
+     - 0
+     - -12.5
+     - 0
+     - 9
+     - 81,922
+     - `Top on the new tile <top_rebuild.rst>`_
+   * - R10
+     - top
+     - ECO, hold with buffers, old tile views
+     - +44.7
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 81,954
+     - `Top on the new tile <top_rebuild.rst>`_
+   * - R11
+     - top
+     - ECO, new tile views, default hold cap
+     -
+     -
+     - -56.2
+     - 0
+     - 1 after routing
+     -
+     - `Top on the new tile <top_rebuild.rst>`_
+   * - R12
+     - top
+     - ECO, hold cap 40% after global routing
+     - +39.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 82,598
+     - `Top on the new tile <top_rebuild.rst>`_
+   * - SO3
+     - top
+     - sign-off (top of f49ed07), stopped after the slack check
+     -
+     -
+     - -1.7
+     -
+     -
+     -
+     - `Top on the new tile <top_rebuild.rst>`_
+   * - R13
+     - top
+     - ECO, 6 ps hold margin
+     - +39.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 82,617
+     - `Top on the new tile <top_rebuild.rst>`_
