@@ -312,3 +312,13 @@ decided something is linked in the last column.
      - 0
      - 82,617
      - `Top on the new tile <top_rebuild.rst>`_
+   * - SO4
+     - top
+     - sign-off (top of f68fad5)
+     - +49.5
+     - 0
+     - +0.7
+     -
+     - 0
+     - 4,920 (own cells)
+     - `Top on the new tile <top_rebuild.rst>`_, `IR sum <ir_sum.rst>`_

@@ -83,3 +83,16 @@ The flow's extraction had read +2.6 ps on the same layout, so sign-off reads the
 about 4.4 ps worse. The top's ECO now aims at 6 ps of hold (the tile keeps 2 ps) and ends at setup
 +39.4 ps and hold +7.1 ps with no router marker (R13).
 
+The top's fourth sign-off on R13 is open on ``ir`` and ``levels`` alone, with 27 checks passed, the
+timing audit among them (setup +49.5 ps, hold +0.7 ps, 320.4 mW with each tile at its own run's
+36.7 mW)::
+
+    fail drop/VDD: 1.0508 % (at most 0.6), 6.62 mV at u_tile_3 (350.889, 80.69)
+    fail drop/VSS: 1.0167 % (at most 0.6), 6.41 mV at u_tile_3 (350.976, 80.046)
+    SIGNOFF OPEN phv_top (not signed off): 27 passed; open: ir, levels
+
+Before the tiles were counted, the head's clock buffers were the worst place (0.76% and 0.94%
+with the old grid); with the doubled M7 over the tile row the tiles' 0.47 A now sets the drop.
+Flat timing on the same builds misses hold at the head's inputs by 4.3 ps at FF (see
+``signoff/pending``). No further top layout was made after this run.
+
