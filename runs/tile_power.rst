@@ -71,9 +71,9 @@ Figure                     Before (run 3 tile)    After (layout T2)
 hold buffers               7,294 (BUFx2, BUFx4)   3,292 (mostly HBxp67)
 hold buffers' power        3.28 mW                0.72 mW
 virus power                39.36 mW               36.74 mW
-cell area after the ECO    5,633 um2              5,328 um2
+cell area (sign-off)       5,633 um2 (run 3)      5,285 um2 (run 5)
 =========================  =====================  ======================
 
 Layout T2 also carries the new grid (see the record of the tile grid); the power figure comes
-from its ``--only power,ir`` runs. The smaller cell area leaves the tile at 57.5% against the
+from its ``--only power,ir`` runs. The smaller cell area leaves the tile at 57.0% against the
 60% target, within our floorplan check's three points; the outline stays as it was.
