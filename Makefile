@@ -242,11 +242,23 @@ sign-off-scripts-selftest:
 signoff: gds
 	signoff run signoff/phv_tile.toml --out $(SIGNOFF_OUT)/phv_tile
 	signoff run signoff/phv_top.toml --out $(SIGNOFF_OUT)/phv_top
-	$(MAKE) sign-off-scripts
+	$(MAKE) ir-copies
+	$(MAKE) -k sign-off-scripts
 	$(MAKE) check-scan LEVEL=phv_tile
 	$(MAKE) check-scan LEVEL=phv_top
 	$(MAKE) check-xprop LEVEL=phv_tile
 	$(MAKE) check-xprop LEVEL=phv_top
+
+# The tile's power and IR run at each copy's bump alignment, four at a time
+.PHONY: ir-copies
+ir-copies:
+	@mkdir -p $(SIGNOFF_OUT)/ir_copies; status=0; for wave in "0 1 2 3" "4 5 6 7"; do \
+	  for copy in $$wave; do \
+	    signoff run signoff/phv_tile.toml --only power,ir -D copy=u_tile_$$copy -j 3 \
+	      --out $(SIGNOFF_OUT)/ir_copies/u_tile_$$copy > $(SIGNOFF_OUT)/ir_copies_u_tile_$$copy.log 2>&1 & \
+	  done; \
+	  for copy in $$wave; do wait -n || status=1; done; \
+	done; grep -h "drop/" $(SIGNOFF_OUT)/ir_copies_u_tile_*.log; exit $$status
 
 # Hand-off views for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
 # The top's GDS holds the tile merged in, and its Liberty is written over the tile's view of the same corner.
