@@ -34,6 +34,10 @@ Closed:
   scan targets, equivalence of the final netlists with the RTL, and the hand-off views timed
   afresh (`make handoff-check`, every level, mode and corner within 10 ps of sign-off; see [Hand-off](runs/handoff.rst)).
 
+CI (`.ci/run`, which runs `make ci`) passed 21 of 21 on a clean clone of commit `9885ff9` in 32
+minutes, just over the 30 minutes aimed at; the later commits change records, documents, the
+pending list and the `signoff` target, none of which `make ci` runs.
+
 Open, each a row in `signoff/pending` with its figure and cause:
 
 - The tile's static IR drop: 4.19% on VDD and 3.12% on VSS on the worst of the eight bump
