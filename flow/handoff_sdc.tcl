@@ -14,7 +14,7 @@ write_sdc -digits 6 $timer_sdc
 # The project's constraints give each port delay a -reference_pin, the register whose clock arrival lies nearest
 # the mean. Sign-off's timer adds that register's late arrival to a -max delay and its early arrival to a -min
 # delay, at inputs and outputs alike, so we write the sum for inputs and the difference for outputs against the
-# clock's own edge. The file then needs neither the clock tree nor the arrival helper of the project's constraints.
+# clock's own edge. The file then needs neither the clock tree nor the arrival procedure of the project's constraints.
 # Note that the layout tool times a -max output delay from the early arrival with a reconvergence credit, which
 # reads some 27 ps tighter than sign-off on the tile's outputs.
 set arrivals {}
