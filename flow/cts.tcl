@@ -12,6 +12,49 @@ set max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 4
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew $max_skew
+
+# Head's skid registers clocked early
+# They capture the parser's and traffic manager's inputs, whose budgets count from the mean of every
+# register below the top, tiles included. Behind their slice gates the tree puts them about 13 ps
+# (SS) after that mean, which costs the inputs hold. Each slice gate drives its 32 registers itself,
+# at a larger size, in place of the buffer that the tree put after it.
+if {$::env(LEVEL) eq "phv_top"} {
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_head.skid_entry*.u_clock_gate.u_icg} [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  set removed 0
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads [lsearch -all -inline -not [$gated getITerms] [$gate findITerm GCLK]]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match {BUF*} [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set buffered [[$buffer findITerm Y] getNet]
+    foreach sink [$buffered getITerms] {
+      if {[$sink getInst] ne $buffer} {
+        $sink disconnect
+        $sink connect $gated
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffered
+    $gate swapMaster $gate_master
+    incr removed
+  }
+  if {!$removed || $removed != [llength $gates]} {
+    error "skid gates: $removed of [llength $gates] gates had a lone buffer to remove"
+  }
+  puts "skid gates: $removed drive their registers without a buffer"
+}
 detailed_placement
 
 # Port budgets now count from the registers' mean arrival

@@ -1,0 +1,81 @@
+Hold across the hierarchy
+=========================
+
+Flat timing on the layouts of commit ``f68fad5`` missed hold in the func mode on the traffic
+manager's inputs into the head's skid registers, while the top's own sign-off met the same paths::
+
+    flat_timing func SS: worst setup 57.4 ps (TNS 0.0), worst hold -2.9 ps (TNS -2.9)
+    flat_timing func FF: worst setup 201.9 ps (TNS 0.0), worst hold -4.3 ps (TNS -74.9)
+    Startpoint: tm_phv[427] (input port clocked by clk)
+    Endpoint: u_head.skid_entry[3].slice[13].data[11]$_DFF_P_
+
+Cause
+-----
+
+The port budgets count from the mean clock arrival at the registers. In the top's own sign-off
+that mean is taken over the top's own 4,961 registers, because the tiles are blocks there. Flat,
+it is taken over all 65,785 registers, and the tiles' 60,824 set it. The arrivals from the skew
+check (``make skew``, SS, nominal) put the skids after both means::
+
+    all registers       449.2 ps      top's own registers   456.2 ps
+    u_head.skid_entry   462.0 ps      (457.5 to 469.3)
+    u_tile_0 to _7      440.2 to 455.7 ps
+
+The skids sit behind 80 slice clock gates, and the tree put a BUFx12f after each gate to drive
+its 32 registers. Each input bit already carried two or three hold buffers to meet the top's own
+mean; the flat mean, 7 ps earlier, asks for more on the latest skids.
+
+Fix
+---
+
+After the tree is built, the top's clock tree step removes the buffer after each skid slice gate
+and swaps the gate from ICGx1 to ICGx4, which drives the 32 registers itself. Hold repair then runs
+against the earlier skids. Other sizes and one other change were tried first, on the same
+placement, and judged at the clock tree step (skid mean arrival, SS, late derate, placed wires;
+setup slack after the step's repair, whose worst end is a skid gate's enable)::
+
+    change                              skid mean   setup after repair
+    none                                600.9 ps    +3.3 ps
+    ICGx3, buffer removed               599.6 ps    -1.4 ps
+    ICGx4, buffer removed               593.3 ps    -3.2 ps
+    ICGx5, buffer removed               590.7 ps   -14.6 ps
+    ICGx8DC, buffer removed             589.8 ps   -47.0 ps
+    ICGx4, gate moved one level up      609.5 ps   -22.7 ps
+
+The larger gates load the enable paths more, which the later repair must buy back, and hanging
+the gates one level up loaded that level and made every branch later. ICGx4 was kept. Routing
+then repairs the enable paths. A variant that also gave the
+head's inputs 3 ps more hold in the layout's constraints was built beside it and gave the same
+flat hold, so it was not kept.
+
+Result
+------
+
+Flat timing was judged before sign-off with the flow's own extraction of the top, which reads
+about 1.4 ps (FF) to 3.6 ps (SS) better hold than the sign-off's parasitics on the same layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Top layout
+     - Flat hold, func FF
+     - Flat hold, func SS
+     - Hold cells in the top
+   * - commit ``f68fad5`` (sign-off parasitics)
+     - -4.3 ps
+     - -2.9 ps
+     - 20,278
+   * - commit ``f68fad5`` (flow's extraction)
+     - -2.9 ps
+     - +0.7 ps
+     - 20,278
+   * - skid gates (flow's extraction)
+     - +6.2 ps
+     - +20.4 ps
+     - 15,236
+
+The skid gates were first tried at 4 threads. The flow then built the same top at 8 threads, with
+an identical DEF (its ECO stage: setup +46.4 ps, hold +6.1 ps, no router marker). The tile was
+built again from its clock tree step, because the step's script changed, and came out identical
+too. The sign-off figures of this build are in the README.
