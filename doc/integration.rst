@@ -225,8 +225,9 @@ south to north over the whole die, with a second set halfway between them
 over the tile row, and are joined by vias to every tile M6 strap that they
 cross. These vias use a cut pitch of 0.34 by 0.08 um,
 because the default pitch breaks the via spacing rule. M8 straps run from
-west to east over the whole die. M9 is kept only inside the bump squares of
-its own net, in whole strap widths, and carries each bump down to M8. The
+west to east over the whole die, and M9 straps from south to north. An M9
+strap stops 1 um short of every bump square of the other net, so that each
+bump lands on straps of its own net only. The
 channels between tiles hold no rows and no straps.
 
 The grid is built by ``flow/tile_pdn.tcl`` and ``flow/top_pdn.tcl``. They
@@ -296,7 +297,7 @@ the spacing between the two.
      - 5.2
    * - top
      - M9
-     - south to north, inside the bump squares only
+     - south to north, cut 1 um short of the other net's bump squares
      - 1.6
      - 1.0
      - 5.2
@@ -317,7 +318,7 @@ tile, and the drop on that path belongs to the top's share. Because the tile
 pitch is no multiple of the bump pitch, the eight copies sit differently
 under the bump columns. Every alignment was run, and the tile's
 configuration uses the worst, ``u_tile_6``. The top is fed at points 2 um
-apart along its M9 pieces, and it counts each tile at the power of the
+apart along its M9 straps inside the bump squares, and it counts each tile at the power of the
 tile's own sign-off run on the same GDS.
 
 The virus run draws 36.7 mW per tile (tile sign-off run 5) and 26.4 mW in
@@ -429,7 +430,7 @@ databases of both levels. *LEVEL* below is ``phv_tile`` or ``phv_top``.
      - layout, the top's with the tile and the kit's cells merged in
    * - *LEVEL*\ ``.lef``
      - abstract. The tile's supply pins are its M6 straps. The top's are its
-       whole grid, whose M9 pieces inside the bump squares take the bumps.
+       whole grid, whose M9 straps inside the bump squares take the bumps.
    * - *LEVEL*\ ``.v``
      - routed netlist after the ECO stage, with the scan chains stitched,
        the top's instantiating the tile eight times

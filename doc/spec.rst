@@ -609,6 +609,17 @@ registers (see the run records), and the registers of the whole hierarchy
 land together. Registers anywhere in the hierarchy must lie within 120 ps of
 each other. ``reg_clk`` has a small tree in the head region.
 
+The head's skid registers are clocked a little early on purpose. They
+capture the parser's and the traffic manager's inputs, whose budgets count
+from the mean arrival of all registers below the top, tiles included. Behind
+their 80 slice gates the tree put them about 13 ps (SS) after that mean, so
+that hold at these inputs was met in the top's own sign-off, which counts
+from the top's registers alone, but missed across the hierarchy. After the
+tree is built, the layout removes the buffer that the tree puts after each
+skid slice gate and lets a larger gate (ICGx4) drive its 32 registers. The
+skids then come about 8 ps earlier, and the hold buffers on the inputs fall
+by about a quarter.
+
 Sign-off also holds each register on a port path to 37 ps (5% of the
 period) of its clock's mean arrival at that level. We aim the port registers
 at 30 ps of the mean at both levels, and the head's and tail's registers at
@@ -649,8 +660,8 @@ track. The power corner is SS, as for the other targets.
 The tile has M1 and M2 rails along its rows, M5 straps from south to north,
 and M6 straps, which are its supply pins. The top has the same rails and M5
 and M6 straps for its own cells, M7 straps over the whole die that are
-joined to the tiles' M6 pins (twice as many over the tile row), an M8 mesh,
-and M9 only inside the bump squares. Each strap is a pair, VDD then VSS.
+joined to the tiles' M6 pins (twice as many over the tile row), and an M8
+and M9 mesh. Each strap is a pair, VDD then VSS.
 The widths, spacings and pitches are kept in one table in *nantokite-phv
 integration notes*, section "Grid", together with the measured drops.
 
@@ -670,14 +681,15 @@ between two rows is 25 um from a trunk, and reaches it over an M5 strap of
 
 The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the
 default pitch breaks the via spacing rule. M8 and M9 straps are 1 um apart,
-the rule for wires over 1 um wide. M9 is kept only inside the 20 um landing
-squares of its own net, and only in whole strap widths, since a piece cut
+the rule for wires over 1 um wide. M9 runs over the whole die but stops 1 um
+short of the other net's landing squares, which the bump pads cover. A strap
+that meets such a square is cut across its whole width, since a piece cut
 along its length breaks the minimum step rule.
 
 The tile is fed at its M6 straps under the bump squares of its copy, and
 every one of the eight alignments is run. The sign-off configuration uses
 the copy whose alignment gives the largest drop (``u_tile_6``). The top is
-fed at points along the M9 pieces inside the squares. The activity comes
+fed at points along its M9 straps inside the squares of each net. The activity comes
 from the virus testbench run, with both threads valid every cycle, maps
 that flip each column's select between the threads, random containers and
 payload, results on every column and all eight tiles active.

@@ -1,5 +1,5 @@
 # Top power grid: rails and M5/M6 straps for the top's own cells, M7 straps over the tiles' M6 pins
-# (twice as many over the tile row), an M8 mesh, and M9 only inside the bump landing squares
+# (twice as many over the tile row), and an M8 and M9 mesh
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -38,7 +38,10 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
-# M9 stays only inside the landing squares of its own net, with the M8-M9 vias under it
+# M9 runs over the whole die but for the other net's landing squares, which the bump pads cover
+# A strap that meets such a square is cut across its whole width, 1 um clear of the square (the
+# spacing of wide M9), since a piece cut along its length breaks M9's minimum step. The M8-M9 vias
+# stay wherever their strap remains.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [die_box]
@@ -57,54 +60,95 @@ for {set column 0} {$bump_first + $column * $bump_pitch < [lindex $die 2]} {incr
 }
 puts "bumps: $bumps landing squares"
 
-set kept 0
-foreach net_name {VDD VSS} {
+set clearance 1.0
+set shortest 2.0
+set pieces 0
+set cuts 0
+set kept_boxes [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} other {VSS VDD} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M9"} {
-          continue
-        }
-        set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set inside 0
-        foreach square [dict get $squares $net_name] {
-          lassign $square x1 y1 x2 y2
-          if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
-            set inside 1
-          }
-        }
-        if {!$inside} {
-          odb::dbSBox_destroy $box
-        }
-        continue
-      }
-      if {[[$box getTechLayer] getName] ne "M9"} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
       set bx1 [expr {[$box xMin] / double($dbu)}]
       set by1 [expr {[$box yMin] / double($dbu)}]
       set bx2 [expr {[$box xMax] / double($dbu)}]
       set by2 [expr {[$box yMax] / double($dbu)}]
+
+      # Spans along the strap that the other net's squares take
+      set gaps {}
+      foreach square [dict get $squares $other] {
+        lassign $square x1 y1 x2 y2
+        if {$bx2 <= $x1 - $clearance || $bx1 >= $x2 + $clearance} {
+          continue
+        }
+        if {$by2 <= $y1 - $clearance || $by1 >= $y2 + $clearance} {
+          continue
+        }
+        lappend gaps [list [expr {$y1 - $clearance}] [expr {$y2 + $clearance}]]
+      }
+      if {![llength $gaps]} {
+        dict lappend kept_boxes $net_name [list $bx1 $by1 $bx2 $by2]
+        continue
+      }
+
       set layer [$box getTechLayer]
       set shape [$box getWireShapeType]
-      foreach square [dict get $squares $net_name] {
-        lassign $square x1 y1 x2 y2
-        set ix1 [expr {max($bx1, $x1)}]
-        set iy1 [expr {max($by1, $y1)}]
-        set ix2 [expr {min($bx2, $x2)}]
-        set iy2 [expr {min($by2, $y2)}]
-        # A strap keeps its whole width or goes: a piece cut along its length breaks M9's minimum step
-        if {$bx1 >= $x1 && $bx2 <= $x2 && $iy2 - $iy1 > 0.5} {
-          odb::dbSBox_create $swire $layer [expr {round($ix1 * $dbu)}] [expr {round($iy1 * $dbu)}] \
-            [expr {round($ix2 * $dbu)}] [expr {round($iy2 * $dbu)}] $shape
-          incr kept
+      set from $by1
+      foreach gap [lsort -real -index 0 $gaps] {
+        lassign $gap gap_start gap_end
+        if {$gap_start - $from >= $shortest} {
+          odb::dbSBox_create $swire $layer [expr {round($bx1 * $dbu)}] [expr {round($from * $dbu)}] \
+            [expr {round($bx2 * $dbu)}] [expr {round($gap_start * $dbu)}] $shape
+          dict lappend kept_boxes $net_name [list $bx1 $from $bx2 $gap_start]
+          incr pieces
         }
+        set from [expr {max($from, $gap_end)}]
+        incr cuts
+      }
+      if {$by2 - $from >= $shortest} {
+        odb::dbSBox_create $swire $layer [expr {round($bx1 * $dbu)}] [expr {round($from * $dbu)}] \
+          [expr {round($bx2 * $dbu)}] [expr {round($by2 * $dbu)}] $shape
+        dict lappend kept_boxes $net_name [list $bx1 $from $bx2 $by2]
+        incr pieces
       }
       odb::dbSBox_destroy $box
     }
   }
 }
-puts "bumps: $kept M9 pieces inside the landing squares"
+puts "bumps: $cuts cuts at the other net's squares, $pieces M9 pieces made from cut straps"
+
+# Vias up to M9 whose strap was cut away
+set dropped 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set boxes [dict get $kept_boxes $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M9"} {
+        continue
+      }
+      set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set covered 0
+      foreach kept $boxes {
+        lassign $kept x1 y1 x2 y2
+        if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        odb::dbSBox_destroy $box
+        incr dropped
+      }
+    }
+  }
+}
+puts "bumps: $dropped M8-M9 vias dropped with their strap"

@@ -1,0 +1,47 @@
+M9 over the whole top
+=====================
+
+The top's fourth sign-off read 1.05% on VDD and 1.02% on VSS against its 0.6% share, with each tile
+counted at the 36.7 mW of its own run. The tiles' 0.47 A comes down from the bumps to the tiles' M6
+pins over M9, M8 and M7. M8 was already at its densest pairs (1.6 um straps 1 um apart, the wide
+spacing rule, on a 5.2 um pitch, and the layer's widest wire is 2 um), and M7 over the tile row
+already had a pair every 2.16 um. M9, though, was kept only inside the 20 um bump squares, so the
+current spread from each square on M8 alone.
+
+M9 now runs over the whole die from south to north, and each strap is cut across its width 1 um
+short of every square of the other net, which the bump pads cover. The M8 to M9 vias stay wherever
+their strap remains. The feed points are unchanged in kind: points 2 um apart along the M9 straps
+inside each square of their own net.
+
+The top was built again on the same tile with the new grid and run with ``--only power,ir``
+(12.8 minutes)::
+
+    bumps: 216 cuts at the other net's squares, 326 M9 pieces made from cut straps
+    bumps: 935 M8-M9 vias dropped with their strap
+    fail drop/VDD: 0.71349 % (at most 0.6), 4.5 mV at u_tile_3 (350.889, 80.69)
+    fail drop/VSS: 0.8119 % (at most 0.6), 5.11 mV at u_tile_3 (350.976, 80.046)
+    figures: power_mw=320.33
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top grid
+     - VDD
+     - VSS
+     - Run
+   * - M9 inside the bump squares only
+     - 1.05%
+     - 1.02%
+     - top sign-off run 4
+   * - M9 over the whole die
+     - 0.71%
+     - 0.81%
+     - ``--only power,ir`` on the rebuilt top
+
+The worst point is still in ``u_tile_3``, now 24 um west of the VDD bump at (375, 75) and between
+it and the VSS bump at (325, 75). The share is still missed by about a quarter on VSS, and the row
+stays in ``signoff/pending``. The layers left are M7 over the tiles, which the top's own signals
+also use, and wider M9 (2 um, the layer's widest, for about 8% more metal). Neither was run. The
+routed top had no router marker and met timing at both corners after the ECO stage; DRC of the
+new grid is judged in the release sign-off.
