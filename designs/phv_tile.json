@@ -39,7 +39,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=reset_during_access",
-      "+test=async_reset"
+      "+test=async_reset",
+      "+test=map_in_flight",
+      "+test=both_resets"
     ]
   },
   "spec": "doc/spec.rst",

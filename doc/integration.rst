@@ -533,10 +533,3 @@ tile, passes 27 checks and is open on its IR drop and on the levels check.
        counts from its own registers and meets these paths. A chip that
        times the block flat should see the same, until the top's tree puts
        the head no later than the tiles.
-   * - untested outcomes
-     - five
-     - The interface gives, from the RTL, outcomes that the bench does not
-       test yet: a map write while that thread's PHVs are in flight, an
-       index write while the history holds entries, both resets at once
-       with an access waiting, a request held through ``reg_rst_n``, and a
-       core reset shorter than eight cycles during an access.

@@ -24,9 +24,12 @@ package phv_model_pkg;
     phv_t data;
   } slot_t;
 
+  // An entry of the dependency history. The epoch counts the writes to the
+  // thread's idx register before the access.
   typedef struct {
     bit        access;
     bit [15:0] index;
+    int        epoch;
   } access_t;
 
   function automatic slot_t advance(slot_t to, slot_t from);
@@ -48,6 +51,7 @@ package phv_model_pkg;
     bit [3:0] result_column [2][CONTAINERS];
     bit [4:0] index_source [2];
     bit       index_enable [2];
+    int       index_writes [2];
 
     // stage[1] is in (c1), stage[2..6] the PHV copies, stage[7] is out (c7)
     slot_t    stage [8];
@@ -65,6 +69,7 @@ package phv_model_pkg;
     int       cover_both;
     int       cover_idle_gap;
     int       cover_miss;
+    int       cover_old_source;
 
     function new();
       reset_maps();
@@ -76,6 +81,9 @@ package phv_model_pkg;
       cover_both = 0;
       cover_idle_gap = 0;
       cover_miss = 0;
+      cover_old_source = 0;
+      index_writes[0] = 0;
+      index_writes[1] = 0;
     endfunction
 
     function void reset_maps();
@@ -106,6 +114,7 @@ package phv_model_pkg;
         for (int h = 0; h < 2; h++) begin
           history[t][h].access = 1'b0;
           history[t][h].index = 16'd0;
+          history[t][h].epoch = 0;
         end
     endfunction
 
@@ -136,6 +145,7 @@ package phv_model_pkg;
     function void step(slot_t west, res_t bus);
       slot_t current = stage[1];
       access_t now;
+      access_t matched;
 
       // out and results
       stage[7] = advance(stage[7], stage[6]);
@@ -160,21 +170,26 @@ package phv_model_pkg;
       if (current.known) begin
         now.access = current.valid && index_enable[current.thread];
         now.index = now.access ? index_of(current.data, current.thread) : 16'd0;
+        now.epoch = index_writes[current.thread];
         if (now.access) begin
           if (history[current.thread][0].access && history[current.thread][0].index == now.index) begin
             byp_sel = 2'b01;
+            matched = history[current.thread][0];
             if (history[current.thread][1].access && history[current.thread][1].index == now.index)
               cover_both++;
             else
               cover_previous++;
           end else if (history[current.thread][1].access && history[current.thread][1].index == now.index) begin
             byp_sel = 2'b10;
+            matched = history[current.thread][1];
             if (history[current.thread][0].access)
               cover_earlier++;
             else
               cover_idle_gap++;
           end else
             cover_miss++;
+          if (byp_sel != 2'b00 && matched.epoch != now.epoch)
+            cover_old_source++;
         end
         history[current.thread][1] = history[current.thread][0];
         history[current.thread][0] = now;
@@ -218,6 +233,14 @@ package phv_model_pkg;
         dep_data[t] = '0;
       head.data = '0;
       resync();
+    endfunction
+
+    // A copy with tiles of its own
+    function phv_model copy();
+      phv_model twin = new this;
+      for (int k = 0; k < NUM_TILES; k++)
+        twin.tiles[k] = new tiles[k];
+      return twin;
     endfunction
 
     // State right after a core reset, in the cycle when ready first rises
@@ -351,6 +374,7 @@ package phv_model_pkg;
       end else if (offset == 63) begin
         tiles[k].index_enable[t] = value[8];
         tiles[k].index_source[t] = value[4:0];
+        tiles[k].index_writes[t]++;
       end
     endfunction
 

@@ -27,6 +27,11 @@ module phv_top_tb;
   localparam int ACK_AFTER_REG_RESET = 14;
   localparam int REG_TIMEOUT = 200;
 
+  // Reads put this on reg_wdata, which the port must ignore. A map word that
+  // took it would hold 0x12 (0x112 in idx), which map_code() never gives, so
+  // a read that also writes shows in the traffic at the end of map_readback.
+  localparam bit [31:0] READ_PATTERN = 32'hFFFF_FFF2;
+
   // clocks and resets
   logic                    clk = 1'b0;
   logic                    reg_clk = 1'b0;
@@ -132,6 +137,7 @@ module phv_top_tb;
   int       next_seq [2];
   bit       tag_mode = 1'b0;
   bit       index_mode = 1'b0;
+  bit       index_alternating = 1'b0;
   bit [15:0] index_pool [4];
   int       index_pool_size = 1;
   bit       unchanged_after_reset = 1'b0;
@@ -182,6 +188,19 @@ module phv_top_tb;
   int       reg_accesses = 0;
   realtime  ack_time = -1.0;
   realtime  core_rise_time = -1.0;
+
+  // A map write during traffic, whose cycle t at the tile's pins lies between
+  // the request and reg_ack. Each candidate model took the write before its
+  // step over edge t+4, and the unwritten model stands for a t still to come.
+  bit        flight_open = 1'b0;
+  bit [15:0] flight_address;
+  bit [31:0] flight_value;
+  int        flight_first = 0;
+  int        flight_last = -1;
+  int        flight_close = 0;
+  bit        unwritten_fits = 1'b1;
+  phv_model  candidates [$];
+  int        candidate_t [$];
 
   // ---------------------------------------------------------------------
   // Clocks
@@ -257,6 +276,9 @@ module phv_top_tb;
     if (index_mode)
       for (int i = 0; i < CONTAINERS; i++)
         data[32*i +: 16] = index_pool[$urandom_range(index_pool_size - 1)];
+    if (index_alternating)
+      for (int i = 0; i < CONTAINERS; i++)
+        data[32*i +: 16] = index_pool[(seq + i) % 2];
     if (tag_mode)
       data[639:608] = {thread, seq[30:0]};
     return data;
@@ -373,7 +395,14 @@ module phv_top_tb;
     // model
     if (phase_cycle == cycle)
       model.set_phase(opd_thread[0]);
+    if (flight_open && unwritten_fits && cycle - 4 >= flight_first && (flight_last < 0 || cycle - 4 <= flight_last)) begin
+      candidates.push_back(model.copy());
+      candidates[$].write_register(flight_address, flight_value);
+      candidate_t.push_back(cycle - 4);
+    end
     model.step(accept, offer_data, offer_seq, bus);
+    foreach (candidates[i])
+      candidates[i].step(accept, offer_data, offer_seq, bus);
     if (model.overflow) begin
       fail("a PHV was accepted into a full skid, or waited before the slot order was known");
       model.overflow = 1'b0;
@@ -389,8 +418,8 @@ module phv_top_tb;
           tag_accept(t, offer_seq[t], offer_data[t]);
       end
 
-    // end of a core reset
-    if (in_window && rise_cycle >= 0) begin
+    // end of a core reset; a short pulse can end before ready falls
+    if (in_window && rise_cycle >= 0 && cycle - fall_cycle > READY_FALL_CYCLES) begin
       if (dut_ready[0] || dut_ready[1])
         resync();
       else if (cycle - rise_cycle > READY_RISE_LIMIT) begin
@@ -401,6 +430,8 @@ module phv_top_tb;
 
     if (in_window)
       check_window(dut_ready, dut_dep, dut_dep_data);
+    else if (flight_open)
+      check_flight(dut_ready, dut_dep, dut_dep_data);
     else
       check_run(dut_ready, dut_dep, dut_dep_data);
 
@@ -493,6 +524,93 @@ module phv_top_tb;
         if (cycle >= measure_from && cycle < measure_to)
           measured[t]++;
       end
+    end
+  endfunction
+
+  // Outputs that differ from a model, each reported as a failure or only counted
+  function automatic int differences(phv_model reference, bit report, bit dut_ready [2], bit dut_dep [2],
+                                     phv_t dut_dep_data [2]);
+    tile_model tile;
+    int        count = 0;
+
+    for (int t = 0; t < 2; t++)
+      if (dut_ready[t] != reference.ready(t)) begin
+        count++;
+        if (report)
+          fail($sformatf("%s is %0d, expected %0d", t ? "tm_ready" : "par_ready", dut_ready[t], reference.ready(t)));
+      end
+
+    for (int k = 0; k < NUM_TILES; k++) begin
+      tile = reference.tiles[k];
+      if (opd_valid[k] != tile.opd_valid || tile.opd_known && opd_thread[k] != tile.opd_thread
+          || opd_data[k*OPD_BITS +: OPD_BITS] != tile.opd_data || byp_sel[2*k +: 2] != tile.byp_sel) begin
+        count++;
+        if (report) begin
+          if (opd_valid[k] != tile.opd_valid)
+            fail($sformatf("tile %0d opd_valid is %0d, expected %0d", k, opd_valid[k], tile.opd_valid));
+          if (tile.opd_known && opd_thread[k] != tile.opd_thread)
+            fail($sformatf("tile %0d opd_thread is %0d, expected %0d", k, opd_thread[k], tile.opd_thread));
+          if (opd_data[k*OPD_BITS +: OPD_BITS] != tile.opd_data)
+            fail($sformatf("tile %0d opd_data differs (valid %0d thread %0d)", k, tile.opd_valid, tile.opd_thread));
+          if (byp_sel[2*k +: 2] != tile.byp_sel)
+            fail($sformatf("tile %0d byp_sel is %b, expected %b", k, byp_sel[2*k +: 2], tile.byp_sel));
+        end
+      end
+    end
+
+    for (int t = 0; t < 2; t++)
+      if (dut_dep[t] != reference.dep_valid[t] || dut_dep_data[t] != reference.dep_data[t]) begin
+        count++;
+        if (report) begin
+          if (dut_dep[t] != reference.dep_valid[t])
+            fail($sformatf("%s is %0d, expected %0d", t ? "dep_egr_valid" : "dep_ing_valid", dut_dep[t],
+                           reference.dep_valid[t]));
+          if (dut_dep_data[t] != reference.dep_data[t])
+            fail($sformatf("%s differs (PHV %0d)", t ? "dep_egr_phv" : "dep_ing_phv", reference.dep_seq[t]));
+        end
+      end
+    return count;
+  endfunction
+
+  // While a map write is in flight every candidate t that the outputs rule
+  // out is dropped. Once the slots it could reach have left, the earliest t
+  // left becomes the model.
+  function automatic void check_flight(bit dut_ready [2], bit dut_dep [2], phv_t dut_dep_data [2]);
+    if (unwritten_fits && differences(model, 1'b0, dut_ready, dut_dep, dut_dep_data) > 0)
+      unwritten_fits = 1'b0;
+    for (int i = candidates.size() - 1; i >= 0; i--)
+      if (differences(candidates[i], 1'b0, dut_ready, dut_dep, dut_dep_data) > 0) begin
+        candidates.delete(i);
+        candidate_t.delete(i);
+      end
+
+    for (int t = 0; t < 2; t++)
+      if (dut_dep[t])
+        delivered_count[t]++;
+
+    if (!unwritten_fits && candidates.size() == 0) begin
+      if (flight_last < 0)
+        fail($sformatf("write of %h to %h: no cycle from %0d to the acknowledge explains the slots around it",
+                       flight_value, flight_address, flight_first));
+      else
+        fail($sformatf("write of %h to %h: no cycle from %0d to %0d explains the slots around it",
+                       flight_value, flight_address, flight_first, flight_last));
+      void'(differences(model, 1'b1, dut_ready, dut_dep, dut_dep_data));
+      model.write_register(flight_address, flight_value);
+      flight_open = 1'b0;
+    end else if (flight_last >= 0 && cycle >= flight_close) begin
+      if (candidates.size() == 0)
+        fail($sformatf("write of %h to %h did not reach the slots after its acknowledge", flight_value, flight_address));
+      else begin
+        if (unwritten_fits)
+          fail($sformatf("write of %h to %h changed no slot in flight", flight_value, flight_address));
+        $display("write of %h to %h: the slots fit t from cycle %0d to %0d (request %0d, acknowledge %0d)",
+                 flight_value, flight_address, candidate_t[0], candidate_t[$], flight_first, flight_last);
+        model = candidates[0];
+      end
+      candidates.delete();
+      candidate_t.delete();
+      flight_open = 1'b0;
     end
   endfunction
 
@@ -674,6 +792,19 @@ module phv_top_tb;
   // ---------------------------------------------------------------------
   // Register requester
 
+  // Acknowledge deadline of a request raised now
+  function automatic int request_deadline();
+    int deadline = reg_cycle + 1;
+    if (deadline < ack_rise_cycle + PORT_BUSY)
+      deadline = ack_rise_cycle + PORT_BUSY;
+    deadline += ACK_LATENCY;
+    if (reg_release_cycle >= 0 && deadline < reg_release_cycle + ACK_AFTER_REG_RESET)
+      deadline = reg_release_cycle + ACK_AFTER_REG_RESET;
+    if (core_release_reg_cycle >= 0 && deadline < core_release_reg_cycle + ACK_AFTER_CORE_RESET)
+      deadline = core_release_reg_cycle + ACK_AFTER_CORE_RESET;
+    return deadline;
+  endfunction
+
   task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] value,
                             output bit [31:0] read_data, output bit done);
     int waited = 0;
@@ -683,18 +814,11 @@ module phv_top_tb;
       @(negedge reg_clk);
     reg_we = write;
     reg_addr = address;
-    reg_wdata = value;
+    reg_wdata = write ? value : READ_PATTERN;
     reg_req = 1'b1;
     txn_acks = 0;
     txn_open = 1'b1;
-    txn_deadline = reg_cycle + 1;
-    if (txn_deadline < ack_rise_cycle + PORT_BUSY)
-      txn_deadline = ack_rise_cycle + PORT_BUSY;
-    txn_deadline += ACK_LATENCY;
-    if (reg_release_cycle >= 0 && txn_deadline < reg_release_cycle + ACK_AFTER_REG_RESET)
-      txn_deadline = reg_release_cycle + ACK_AFTER_REG_RESET;
-    if (core_release_reg_cycle >= 0 && txn_deadline < core_release_reg_cycle + ACK_AFTER_CORE_RESET)
-      txn_deadline = core_release_reg_cycle + ACK_AFTER_CORE_RESET;
+    txn_deadline = request_deadline();
     requests++;
     done = 1'b0;
     read_data = '0;
@@ -743,6 +867,84 @@ module phv_top_tb;
     reg_access(1'b0, address, 32'd0, read_data, done);
     if (read_data != first && read_data != second)
       fail($sformatf("read of %h gave %h, expected %h or %h", address, read_data, first, second));
+  endtask
+
+  // A requester that keeps reg_req high through a port reset, reset_at
+  // reg_clk cycles after raising it. After the release the access must be
+  // captured again and carried out as a new one. With core_between the
+  // access completes first and a core reset then clears the register.
+  task automatic held_access(bit write, bit [15:0] address, bit [31:0] value, int reset_at, bit core_between,
+                             output bit [31:0] read_data);
+    int waited = 0;
+
+    @(negedge reg_clk);
+    while (reg_ack)
+      @(negedge reg_clk);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? value : READ_PATTERN;
+    reg_req = 1'b1;
+    txn_acks = 0;
+    txn_open = 1'b1;
+    txn_deadline = request_deadline();
+    requests++;
+
+    repeat (reset_at)
+      @(negedge reg_clk);
+    if (core_between) begin
+      while (!reg_ack)
+        @(negedge reg_clk);
+      core_reset(10);
+      wait_synced();
+    end
+    reg_reset(4, 0, 1'b0, 1'b1);
+    txn_acks = 0;
+    txn_deadline = reg_release_cycle + ACK_AFTER_REG_RESET;
+
+    while (!reg_ack && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (waited == REG_TIMEOUT)
+      fail($sformatf("access to %h held through a port reset did not complete", address));
+    txn_open = 1'b0;
+    reg_accesses++;
+  endtask
+
+  // A map write during traffic, checked by check_flight
+  task automatic write_in_flight(bit [15:0] address, bit [31:0] value);
+    bit [31:0] read_data;
+    bit        done;
+    int        tile = address[15:12] - 1;
+
+    @(negedge reg_clk);
+    while (reg_ack)
+      @(negedge reg_clk);
+    flight_address = address;
+    flight_value = value;
+    flight_first = 1 << 30;
+    flight_last = -1;
+    unwritten_fits = 1'b1;
+    flight_open = 1'b1;
+    fork
+      reg_access(1'b1, address, value, read_data, done);
+      begin
+        @(posedge reg_clk);
+        flight_first = cycle + 1;
+        while (!reg_ack)
+          @(negedge clk);
+        flight_last = reg_rise_time >= clk_rise_time ? cycle : cycle - 1;
+        flight_close = flight_last + 64 - 7 * tile;
+      end
+    join
+    while (flight_open)
+      @(negedge clk);
   endtask
 
   // ---------------------------------------------------------------------
@@ -819,8 +1021,9 @@ module phv_top_tb;
       txn_deadline = reg_cycle + ACK_AFTER_CORE_RESET;
   endtask
 
-  // Register port reset; the requester is reset with it and drops reg_req
-  task automatic reg_reset(int low_cycles, int early_ps = 0, bit near_clk = 1'b0);
+  // Register port reset. The requester is reset with it and drops reg_req,
+  // unless hold keeps its request standing through the reset.
+  task automatic reg_reset(int low_cycles, int early_ps = 0, bit near_clk = 1'b0, bit hold = 1'b0);
     if (near_clk) begin
       @(negedge clk);
       #((low_ps - early_ps) / 1000.0);
@@ -830,8 +1033,10 @@ module phv_top_tb;
         #((REG_HALF_PS - early_ps) / 1000.0);
     end
     reg_rst_n = 1'b0;
-    reg_abort = 1'b1;
-    reg_req = 1'b0;
+    if (!hold) begin
+      reg_abort = 1'b1;
+      reg_req = 1'b0;
+    end
     reg_fall_cycle = reg_cycle;
     reg_release_cycle = 1 << 30;
     reg_grace = 0;
@@ -1071,7 +1276,7 @@ module phv_top_tb;
 
     start_reset();
 
-    // write every register, then run traffic through the new maps
+    // write every register
     for (int k = 0; k < NUM_TILES; k++)
       for (int t = 0; t < 2; t++) begin
         for (int j = 0; j < NUM_COLUMNS; j++)
@@ -1080,11 +1285,6 @@ module phv_top_tb;
           write_register(tile_address(k, t, 32 + i), map_code(k, t, 32 + i));
         write_register(tile_address(k, t, 63), map_code(k, t, 63));
       end
-
-    traffic_percent[0] = 100;
-    traffic_percent[1] = 100;
-    cycles(150);
-    drain();
 
     // holes one address bit away from a map register
     for (int k = 0; k < NUM_TILES; k++) begin
@@ -1108,6 +1308,13 @@ module phv_top_tb;
           read_register(tile_address(k, t, 32 + i));
         read_register(tile_address(k, t, 63));
       end
+
+    // Traffic through the maps comes last, so that it also shows a map
+    // word that a read or a hole write has changed.
+    traffic_percent[0] = 100;
+    traffic_percent[1] = 100;
+    cycles(150);
+    drain();
   endtask
 
   // Bypass selects with repeated indices and idle slots in the history
@@ -1196,6 +1403,7 @@ module phv_top_tb;
 
   // Register port reset alone in mid-traffic, and an access right after it
   task automatic run_reg_reset();
+    int        hold_positions [5] = '{0, 3, 6, 9, 1};
     bit [31:0] read_data;
     bit [31:0] old_value;
     bit [31:0] new_value;
@@ -1237,10 +1445,31 @@ module phv_top_tb;
       traffic_percent[1] = 70;
       cycles(60);
     end
+
+    // Requests held through the reset are carried out after it, even when
+    // they were carried out before (the last round, where a core reset
+    // clears the register in between).
+    for (int round = 0; round < 5; round++) begin
+      target = tile_address((2 * round + 1) % NUM_TILES, 1'b1, 63);
+      old_value = model.read_register(target);
+      new_value = 32'h100 | 5'(old_value[4:0] + 5'd7);
+      if (round == 2) begin
+        held_access(1'b0, target, 32'd0, hold_positions[round], 1'b0, read_data);
+        if (read_data != old_value)
+          fail($sformatf("read of %h held through a port reset gave %h, expected %h", target, read_data, old_value));
+      end else begin
+        quiesce(1'b1);
+        held_access(1'b1, target, new_value, hold_positions[round], round == 4, read_data);
+        read_expect(target, new_value, new_value, read_data);
+        model.write_register(target, read_data);
+      end
+      traffic_percent[1] = 70;
+      cycles(30);
+    end
     drain();
   endtask
 
-  // Core reset at each clk cycle of a register access
+  // Core reset at each clk cycle of a register access, long and short
   task automatic run_reset_in_access();
     bit [31:0] read_data;
     bit [31:0] old_value;
@@ -1249,6 +1478,7 @@ module phv_top_tb;
     bit        done;
     int        raised;
     int        length;
+    int        length_of [2];
     realtime   acknowledged;
 
     start_reset();
@@ -1261,8 +1491,12 @@ module phv_top_tb;
     length = cycle - length;
     $display("a register access takes %0d clk cycles", length);
 
+    // At every offset one of the two accesses meets a pulse of fewer than
+    // eight cycles (0 is a pulse between two edges) and the other a longer one.
     for (int offset = 0; offset <= length + 4; offset++)
       for (int write = 0; write < 2; write++) begin
+        length_of[0] = (offset / 2) % 8;
+        length_of[1] = 8 + offset % 5;
         target = tile_address(offset % NUM_TILES, 1'b1, 32 + (offset + write) % CONTAINERS);
         old_value = 32'h10 | (offset % 7);
         new_value = 32'h18 | (offset % 5);
@@ -1275,7 +1509,7 @@ module phv_top_tb;
           begin
             wait (requests != raised);
             repeat (offset) @(negedge clk);
-            core_reset(8 + offset % 5);
+            core_reset(length_of[(offset + write) % 2]);
           end
         join
         acknowledged = ack_time;
@@ -1319,6 +1553,104 @@ module phv_top_tb;
       cycles(50);
       reg_reset(3, 1 + round, 1'b0);
       read_register(tile_address(round, 1'b0, 63));
+    end
+    drain();
+  endtask
+
+  // Map writes while their thread runs. Each write is taken at a cycle t
+  // that only the slots show, and the same t must fit every slot of the
+  // thread in that tile. Two writes to idx move the index source while the
+  // history holds accesses taken under the old one.
+  task automatic run_map_in_flight();
+    int old_source_hits = 0;
+
+    // Index values alternate between a thread's PHVs and between
+    // neighbouring containers. A steady stream then gives 10 on every slot,
+    // and moving the source by an odd number of containers makes the next
+    // slot match the previous one, whose index came from the old source.
+    index_alternating = 1'b1;
+    index_pool[0] = 16'h00A5;
+    index_pool[1] = 16'h5A00;
+    start_reset();
+    traffic_percent[0] = 100;
+    traffic_percent[1] = 100;
+    cycles(60);
+
+    write_in_flight(tile_address(7, 1'b0, 14), 32'd7);
+    write_in_flight(tile_address(0, 1'b0, 32 + 10), 32'h12);
+    write_in_flight(tile_address(3, 1'b1, 32 + 4), 32'h18);
+    write_in_flight(tile_address(3, 1'b1, 63), 32'h104);
+    write_in_flight(tile_address(3, 1'b1, 63), 32'h10B);
+    write_in_flight(tile_address(5, 1'b0, 63), 32'h102);
+    write_in_flight(tile_address(5, 1'b0, 63), 32'h111);
+    write_in_flight(tile_address(5, 1'b0, 63), 32'h011);
+
+    // Read-back while both threads run. The last two registers are in use
+    // at their reset values, and a read must leave them so.
+    read_register(tile_address(7, 1'b0, 14));
+    read_register(tile_address(0, 1'b0, 32 + 10));
+    read_register(tile_address(3, 1'b1, 32 + 4));
+    read_register(tile_address(3, 1'b1, 63));
+    read_register(tile_address(5, 1'b0, 63));
+    read_register(tile_address(2, 1'b0, 32));
+    read_register(tile_address(6, 1'b1, 0));
+    drain();
+
+    for (int k = 0; k < NUM_TILES; k++)
+      old_source_hits += model.tiles[k].cover_old_source;
+    $display("%0d bypass matches with an access taken before an idx write", old_source_hits);
+    if (old_source_hits < 2)
+      fail("a move of the index source gave no match with an access taken before it");
+  endtask
+
+  // Both resets asserted while a register write waits for the core. The
+  // port reset drops the waiting write, so the register reads its reset
+  // value afterwards. Round 0 releases the port first, round 1 the core,
+  // and round 2 asserts both at the same instant just after the request.
+  task automatic run_both_resets();
+    bit [31:0] read_data;
+    bit [15:0] target;
+    bit        done;
+
+    tag_mode = 1'b1;
+    start_reset();
+    for (int round = 0; round < 3; round++) begin
+      target = tile_address(2 * round + 1, round % 2, 32 + 3 * round);
+      traffic_percent[0] = 100;
+      traffic_percent[1] = 100;
+      cycles(40);
+
+      // The branches meet at the falling reg_clk edge where the write is raised.
+      if (round < 2)
+        fork
+          core_reset(round == 0 ? 80 : 40);
+          begin
+            cycles(4);
+            reg_access(1'b1, target, 32'h1C, read_data, done);
+          end
+          begin
+            cycles(4);
+            repeat (3) @(negedge reg_clk);
+            reg_reset(round == 0 ? 4 : 8);
+          end
+        join
+      else
+        fork
+          reg_access(1'b1, target, 32'h1C, read_data, done);
+          begin
+            @(negedge reg_clk);
+            @(posedge reg_clk);
+            fork
+              core_reset(20, 100);
+              reg_reset(4, 100, 1'b1);
+            join
+          end
+        join
+      if (done)
+        fail($sformatf("write to %h acknowledged across both resets", target));
+
+      wait_synced();
+      read_expect(target, 32'd0, 32'd0, read_data);
     end
     drain();
   endtask
@@ -1368,6 +1700,8 @@ module phv_top_tb;
       "reg_reset": run_reg_reset();
       "reset_during_access": run_reset_in_access();
       "async_reset": run_async_reset();
+      "map_in_flight": run_map_in_flight();
+      "both_resets": run_both_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

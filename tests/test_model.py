@@ -182,6 +182,25 @@ def test_tile_bypass_from_index_container():
     assert out[2].byp_sel == 0b00
 
 
+def test_index_write_keeps_history():
+    tile = Tile(num_columns=4)
+    tile.maps.write(0x3F, 0x103)
+
+    def phv(third, fifth):
+        data = list(numbered_phv(0x500))
+        data[3] = third
+        data[5] = fifth
+        return tuple(data)
+
+    gap = Slot(False, EGRESS)
+    run_tile(tile, [Slot(True, INGRESS, phv(7, 9)), gap, Slot(True, INGRESS, phv(8, 9)), gap], 4)
+
+    # The history still holds the indices read from container 3
+    tile.maps.write(0x3F, 0x105)
+    out = run_tile(tile, [Slot(True, INGRESS, phv(1, 8)), gap, Slot(True, INGRESS, phv(2, 7))], 6)
+    assert [out[2].byp_sel, out[4].byp_sel] == [0b01, 0b00]
+
+
 # Map writes
 
 def test_source_map_write_takes_effect_from_next_slot():
