@@ -30,6 +30,23 @@ run() {
   record "$name" $?
 }
 
+# A check in the background leaves its exit status beside its log, for collect to record
+start() {
+  local name=$1
+  shift
+  rm -f "$out/$name.status"
+  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" )
+}
+
+collect() {
+  local name status
+  for name in "$@"; do
+    status=1
+    [ -s "$out/$name.status" ] && status=$(cat "$out/$name.status")
+    record "$name" "$status"
+  done
+}
+
 # Sign-off of the sources, beside the flow
 signoff_function() {
   local level=$1
@@ -43,36 +60,45 @@ tile_function=$!
 signoff_function phv_top &
 top_function=$!
 
-# The flow at full size through detailed routing
-run flow make route THREADS=$threads
+# Checks of one routed level: floorplan and scan targets, equivalence of the last netlist with the
+# RTL, scan shift through every chain, no unknown control output after reset, and the constraints
+# and taps on the placed layout
+level_checks() {
+  local level=$1
+  start floorplan_$level make check-floorplan LEVEL=$level DEF=build/$level/final.def UTILIZATION_RANGE="55 65"
+  start equiv_$level make equiv LEVEL=$level
+  start scan_$level make check-scan LEVEL=$level
+  start xprop_$level make check-xprop LEVEL=$level
+  start early_$level signoff run signoff/$level.toml --early build/$level/place.def --out $out/early_$level
+}
+
+# Checks of the checks on a bad input that need only the tile
+tile_selftests() {
+  start floorplan_selftest checks/floorplan_selftest.sh
+  start equiv_selftest checks/equiv_selftest.sh phv_tile
+  start scan_selftest checks/scan_selftest.sh
+}
+
+# The flow at full size through detailed routing; the tile's checks run while the top is built
+run flow_tile make build/phv_tile/final.odb THREADS=$threads
+( level_checks phv_tile; tile_selftests ) &
+tile_checks=$!
+run flow_top make route THREADS=$threads
+level_checks phv_top &
+top_checks=$!
 
 # Routed slack at both corners and router markers, unless signoff/pending lists them
 run routed_slack checks/routed_slack.sh
 
-# Layouts against the floorplan and scan targets, and the check itself on a bad input
-for level in phv_tile phv_top; do
-  run floorplan_$level make check-floorplan LEVEL=$level DEF=build/$level/final.def UTILIZATION_RANGE="55 65"
-done
-run floorplan_selftest checks/floorplan_selftest.sh
-
-# The last netlist of the flow against the RTL
-for level in phv_tile phv_top; do
-  run equiv_$level make equiv LEVEL=$level
-done
-run equiv_selftest checks/equiv_selftest.sh phv_tile
-
-# Scan shift through every chain, and no unknown control output after reset
-for level in phv_tile phv_top; do
-  run scan_$level make check-scan LEVEL=$level
-  run xprop_$level make check-xprop LEVEL=$level
-done
-run scan_selftest checks/scan_selftest.sh
+# The other checks on a bad input
 run sign_off_scripts_selftest checks/sign_off_scripts_selftest.sh
 run xprop_selftest checks/xprop_selftest.sh
 
-# Constraints and taps on the placed layouts
-run early_phv_tile signoff run signoff/phv_tile.toml --early build/phv_tile/place.def --out $out/early_phv_tile
-run early_phv_top signoff run signoff/phv_top.toml --early build/phv_top/place.def --out $out/early_phv_top
+wait $tile_checks
+collect floorplan_phv_tile equiv_phv_tile scan_phv_tile xprop_phv_tile early_phv_tile
+collect floorplan_selftest equiv_selftest scan_selftest
+wait $top_checks
+collect floorplan_phv_top equiv_phv_top scan_phv_top xprop_phv_top early_phv_top
 
 wait $tile_function
 record function_phv_tile $?

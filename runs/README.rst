@@ -322,3 +322,23 @@ decided something is linked in the last column.
      - 0
      - 4,920 (own cells)
      - `Top on the new tile <top_rebuild.rst>`_, `IR sum <ir_sum.rst>`_
+   * - R14
+     - top
+     - ECO, final, M9 over the whole die
+     - +39.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 82,610
+     - `M9 over the whole top <top_grid.rst>`_
+   * - R15
+     - top
+     - ECO, final, skid gates and M9 mesh
+     - +46.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 82,154
+     - `Hold across the hierarchy <flat_hold.rst>`_
