@@ -61,14 +61,18 @@ signoff_function phv_top &
 top_function=$!
 
 # Checks of one routed level: floorplan and scan targets, equivalence of the last netlist with the
-# RTL, scan shift through every chain, no unknown control output after reset, and the constraints
-# and taps on the placed layout
+# RTL, scan shift through every chain, and no unknown control output after reset
 level_checks() {
   local level=$1
   start floorplan_$level make check-floorplan LEVEL=$level DEF=build/$level/final.def UTILIZATION_RANGE="55 65"
   start equiv_$level make equiv LEVEL=$level
   start scan_$level make check-scan LEVEL=$level
   start xprop_$level make check-xprop LEVEL=$level
+}
+
+# Constraints and taps on the placed layout, while the level is routed
+early_check() {
+  local level=$1
   start early_$level signoff run signoff/$level.toml --early build/$level/place.def --out $out/early_$level
 }
 
@@ -80,9 +84,15 @@ tile_selftests() {
 }
 
 # The flow at full size through detailed routing; the tile's checks run while the top is built
+run place_tile make build/phv_tile/place.odb THREADS=$threads
+early_check phv_tile &
+tile_early=$!
 run flow_tile make build/phv_tile/final.odb THREADS=$threads
 ( level_checks phv_tile; tile_selftests ) &
 tile_checks=$!
+run place_top make build/phv_top/place.odb THREADS=$threads
+early_check phv_top &
+top_early=$!
 run flow_top make route THREADS=$threads
 level_checks phv_top &
 top_checks=$!
@@ -94,11 +104,11 @@ run routed_slack checks/routed_slack.sh
 run sign_off_scripts_selftest checks/sign_off_scripts_selftest.sh
 run xprop_selftest checks/xprop_selftest.sh
 
-wait $tile_checks
-collect floorplan_phv_tile equiv_phv_tile scan_phv_tile xprop_phv_tile early_phv_tile
+wait $tile_early $tile_checks
+collect early_phv_tile floorplan_phv_tile equiv_phv_tile scan_phv_tile xprop_phv_tile
 collect floorplan_selftest equiv_selftest scan_selftest
-wait $top_checks
-collect floorplan_phv_top equiv_phv_top scan_phv_top xprop_phv_top early_phv_top
+wait $top_early $top_checks
+collect early_phv_top floorplan_phv_top equiv_phv_top scan_phv_top xprop_phv_top
 
 wait $tile_function
 record function_phv_tile $?
