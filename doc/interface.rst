@@ -413,7 +413,10 @@ Outputs on idle slots and in reset
 Valid and thread flags and ``byp_sel`` are registered every cycle. Data
 registers load only for a valid slot of the right kind and otherwise hold.
 They have no reset, so they are unknown after power-up until their first
-load, and they keep their contents through a core reset.
+load, and they keep their contents through a core reset. At the first clock
+edge of a core reset a data register still loads if the stage before it held
+a valid slot, because its clock gate follows that stage's valid flag, which
+the same edge clears. From the next edge on it holds, as the table says.
 
 .. list-table::
    :header-rows: 1

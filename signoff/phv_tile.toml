@@ -68,6 +68,14 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# The tile alone: at the top a change to phv_tile acts in all eight copies, where an even number
+# of inverted payload bits cancels
+[[extra_bench]]
+top = "phv_tile_tb"
+files = ["tb/phv_tile_tb.sv"]
+inc = ["rtl", "tb"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[allow]]
 what = "constant_output"
 names = ["cfg_rdata[5]", "cfg_rdata[6]", "cfg_rdata[7]", "cfg_rdata[9]", "cfg_rdata[10]", "cfg_rdata[11]", "cfg_rdata[12]", "cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
