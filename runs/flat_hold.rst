@@ -43,8 +43,14 @@ setup slack after the step's repair, whose worst end is a skid gate's enable)::
     ICGx4, gate moved one level up      609.5 ps   -22.7 ps
 
 The larger gates load the enable paths more, which the later repair must buy back, and hanging
-the gates one level up loaded that level and made every branch later. ICGx4 was kept. Routing
-then repairs the enable paths. A variant that also gave the
+the gates one level up loaded that level and made every branch later. ICGx4 was kept first. On
+the routed top the enable paths met with over 68 ps to spare at SS whatever the size, but the
+release sign-off (see the release record) failed the clock slew limit at the skids with ICGx4::
+
+    clocks slew/func/TT 64.728 ps (at most 60), u_head.skid_entry[3].slice[13].data[6]$_DFF_P_/CLK; 93 of 5050 pins over
+
+The flow's extraction of the same layout read 67.0 ps with ICGx4, 49.8 ps with ICGx5 and
+39.6 ps with ICGx6p67DC, at TT. The gates are now ICGx5. A variant that also gave the
 head's inputs 3 ps more hold in the layout's constraints was built beside it and gave the same
 flat hold, so it was not kept.
 
@@ -70,12 +76,12 @@ about 1.4 ps (FF) to 3.6 ps (SS) better hold than the sign-off's parasitics on t
      - -2.9 ps
      - +0.7 ps
      - 20,278
-   * - skid gates (flow's extraction)
+   * - skid gates, ICGx4 (flow's extraction)
      - +6.2 ps
      - +20.4 ps
      - 15,236
 
-The skid gates were first tried at 4 threads. The flow then built the same top at 8 threads, with
-an identical DEF (its ECO stage: setup +46.4 ps, hold +6.1 ps, no router marker). The tile was
-built again from its clock tree step, because the step's script changed, and came out identical
-too. The sign-off figures of this build are in the README.
+The ICGx4 gates were first tried at 4 threads. The flow then built the same top at 8 threads,
+with an identical DEF (its ECO stage: setup +46.4 ps, hold +6.1 ps, no router marker). The tile
+was built again from its clock tree step, because the step's script changed, and came out
+identical too. The figures of the ICGx5 build are in the README and the release record.
