@@ -616,10 +616,10 @@ their 80 slice gates the tree put them about 13 ps (SS) after that mean, so
 that hold at these inputs was met in the top's own sign-off, which counts
 from the top's registers alone, but missed across the hierarchy. After the
 tree is built, the layout removes the buffer that the tree puts after each
-skid slice gate and lets a larger gate (ICGx5) drive its 32 registers. The
-skids then come about 10 ps earlier, and the top needs about a quarter fewer
-hold buffers. ICGx5 is the smallest gate that keeps the clock slew at these
-registers under the 60 ps limit at TT.
+skid slice gate and lets a larger gate (ICGx6p67DC) drive its 32 registers.
+The skids then come earlier, and the top needs fewer hold buffers. The two
+smaller sizes tried left the clock slew at these registers at or over the
+60 ps limit at TT.
 
 Sign-off also holds each register on a port path to 37 ps (5% of the
 period) of its clock's mean arrival at that level. We aim the port registers

@@ -18,10 +18,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 # register below the top, tiles included. Behind their slice gates the tree puts them about 13 ps
 # (SS) after that mean, which costs the inputs hold. Each slice gate drives its 32 registers itself,
 # in place of the buffer that the tree put after it. ICGx4 left 65 ps of clock slew at TT there,
-# over the 60 ps limit, so the gates become ICGx5.
+# over the 60 ps limit, and ICGx5 about 62 ps, so the gates become ICGx6p67DC.
 if {$::env(LEVEL) eq "phv_top"} {
   set block [ord::get_db_block]
-  set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+  set gate_master [[ord::get_db] findMaster ICGx6p67DC_ASAP7_75t_L]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match {u_head.skid_entry*.u_clock_gate.u_icg} [$inst getName]]} {

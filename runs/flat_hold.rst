@@ -49,8 +49,11 @@ release sign-off (see the release record) failed the clock slew limit at the ski
 
     clocks slew/func/TT 64.728 ps (at most 60), u_head.skid_entry[3].slice[13].data[6]$_DFF_P_/CLK; 93 of 5050 pins over
 
-The flow's extraction of the same layout read 67.0 ps with ICGx4, 49.8 ps with ICGx5 and
-39.6 ps with ICGx6p67DC, at TT. The gates are now ICGx5. A variant that also gave the
+The flow's extraction of the same layout, with the gates swapped and nothing else changed, read
+67.0 ps with ICGx4, 49.8 ps with ICGx5 and 39.6 ps with ICGx6p67DC, at TT. The top built with
+ICGx5 (commit ``6dcfbd8``), though, read 61.8 ps at the registers of one slice, which placement
+had spread further, and sign-off had read 2 ps less than the flow's extraction with ICGx4. That
+left no margin, so the gates are now ICGx6p67DC. A variant that also gave the
 head's inputs 3 ps more hold in the layout's constraints was built beside it and gave the same
 flat hold, so it was not kept.
 
