@@ -239,15 +239,18 @@ sign-off-scripts-selftest:
 # Full sign-off: every level from the sources to GDS, the sign-off command at each level, tile first,
 # then the project's own scripts
 .PHONY: signoff
+# A failing step does not stop the ones after it; the target fails at the end if any step failed.
 signoff: gds
-	signoff run signoff/phv_tile.toml --out $(SIGNOFF_OUT)/phv_tile
-	signoff run signoff/phv_top.toml --out $(SIGNOFF_OUT)/phv_top
-	$(MAKE) ir-copies
-	$(MAKE) -k sign-off-scripts
-	$(MAKE) check-scan LEVEL=phv_tile
-	$(MAKE) check-scan LEVEL=phv_top
-	$(MAKE) check-xprop LEVEL=phv_tile
-	$(MAKE) check-xprop LEVEL=phv_top
+	@status=0; \
+	signoff run signoff/phv_tile.toml --out $(SIGNOFF_OUT)/phv_tile || status=1; \
+	signoff run signoff/phv_top.toml --out $(SIGNOFF_OUT)/phv_top || status=1; \
+	$(MAKE) ir-copies || status=1; \
+	$(MAKE) -k sign-off-scripts || status=1; \
+	for level in phv_tile phv_top; do \
+	  $(MAKE) check-scan LEVEL=$$level || status=1; \
+	  $(MAKE) check-xprop LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
 
 # The tile's power and IR run at each copy's bump alignment, four at a time
 .PHONY: ir-copies
