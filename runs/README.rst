@@ -342,3 +342,43 @@ decided something is linked in the last column.
      - 0
      - 82,154
      - `Hold across the hierarchy <flat_hold.rst>`_
+   * - SO6
+     - tile
+     - sign-off, release run (commit 20c1531)
+     - +38.7
+     - 0
+     - +1.0
+     -
+     - 0
+     - 5,285 (57.0%)
+     - `Release 1.0 <release_1_0.rst>`_
+   * - SO5
+     - top
+     - sign-off, release run (commit 20c1531), failed clock slew
+     - +35.5
+     - 0
+     - +6.2
+     -
+     - 0
+     - 4,458 (own cells)
+     - `Release 1.0 <release_1_0.rst>`_
+   * - R16
+     - top
+     - ECO, final, skid gates ICGx5 (commit 6dcfbd8)
+     - +21.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 82,335
+     - `Hold across the hierarchy <flat_hold.rst>`_
+   * - R17
+     - top
+     - ECO, final, skid gates ICGx6p67DC (commit 75c331e)
+     - +11.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 82,338
+     - `Release 1.0 <release_1_0.rst>`_
