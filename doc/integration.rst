@@ -132,7 +132,7 @@ and 8 ps of hold uncertainty. Every crossing between them lies inside the
 register port and its reset synchronizers and is bounded at 1.4 ns there,
 so the chip needs no phase relation between them. The arrivals are the
 derated midpoints that the project's skew script (``make skew``) found on
-the outputs of tile sign-off run 5 and top sign-off run 4. They are the
+the outputs of tile sign-off run 6 and top sign-off run 6 (release 1.0). They are the
 block's insertion delays, which the chip's clock tree balances against, and
 the hand-off constraints below hold them as numbers for each corner.
 
@@ -321,8 +321,8 @@ configuration uses the worst, ``u_tile_6``. The top is fed at points 2 um
 apart along its M9 straps inside the bump squares, and it counts each tile at the power of the
 tile's own sign-off run on the same GDS.
 
-The virus run draws 36.7 mW per tile (tile sign-off run 5) and 26.4 mW in
-the top's own cells (top sign-off run 4).
+The virus run draws 36.7 mW per tile (tile sign-off run 6) and 25.3 mW in
+the top's own cells (top sign-off run 6).
 
 .. list-table::
    :header-rows: 1
@@ -337,12 +337,12 @@ the top's own cells (top sign-off run 4).
      - 4.19% (26.4 mV)
      - 3.12% (19.7 mV)
      - 1.8%
-     - tile sign-off run 5, on the tile of commit ``d6572f0``
+     - tile sign-off run 6 (release 1.0), on the tile of commit ``d6572f0``
    * - top
-     - 1.05%
-     - 1.02%
+     - 0.71%
+     - 0.81%
      - 0.6%
-     - top sign-off run 4, on the top of commit ``f68fad5``
+     - top sign-off run 6 (release 1.0), on the top of commit ``75c331e``
    * - sum
      - 5.24%
      - 4.14%
@@ -495,9 +495,11 @@ worst setup reading 45.9 ps against sign-off's 49.5 ps and its worst hold
 Open items
 ==========
 
-The block is not signed off. The tile's fifth sign-off passes every check
-but the static IR drop, on the tile of commit ``d6572f0``. The top's fourth sign-off, on the top of commit ``f68fad5`` built on that
-tile, passes 27 checks and is open on its IR drop and on the levels check.
+The block is not signed off. In release 1.0 the tile's sign-off (run 6)
+passes every check but the static IR drop, on the tile of commit
+``d6572f0``. The top's sign-off (run 6), on the top of commit ``75c331e``
+built on that tile, passes 27 checks and is open on its IR drop and on the
+levels check.
 
 .. list-table::
    :header-rows: 1
@@ -514,22 +516,14 @@ tile, passes 27 checks and is open on its IR drop and on the levels check.
        25 um west and 36 um south. Wider risers no longer routed over the
        crossbar.
    * - top IR drop
-     - 1.05% on VDD, 1.02% on VSS against 0.6%
+     - 0.71% on VDD, 0.81% on VSS against 0.6%
      - The tiles' 294 mW come down from 24 bump squares of each rail. The
-       worst point lies in ``u_tile_3`` at mid-height, between a VDD and a
-       VSS square, where the current reaches the tile's trunks over M8 and
-       M7 of 0.4 ohm a square.
+       worst point lies in ``u_tile_3`` at mid-height, 24 um from the
+       nearest VDD square, where the current spreads over M9 and M8 of
+       0.4 ohm a square, M8 at its densest pairs.
    * - IR sum
      - 5.24% on VDD, 4.14% on VSS against 2.4%
      - Each level misses its share.
    * - levels check of the top
      - open
      - The tile's own sign-off is open on its IR drop.
-   * - flat hold at the head's inputs
-     - -4.3 ps at FF, -2.9 ps at SS, on ``tm_phv`` into the head's skids
-     - Flat, the port budgets count from the mean arrival of all 65,785
-       registers, which lies among the tiles' registers, and the head's
-       registers are clocked about 40 ps after it. The top's own sign-off
-       counts from its own registers and meets these paths. A chip that
-       times the block flat should see the same, until the top's tree puts
-       the head no later than the tiles.

@@ -17,9 +17,12 @@ result pins in the south, and the payload's two stages lie in the south-west. Th
 
 ## Status
 
-**Not signed off.** The figures below come from the layouts that commit `f68fad5` builds: the
-tile's fifth sign-off (its layout is unchanged since commit `d6572f0`) and the top's fourth, built
-on that tile. The RTL is frozen at commit `5329a8f`.
+**Release 1.0 is not signed off.** Release 1.0 is the tag `v1.0`. Its figures come from the
+release runs of [Release 1.0](runs/release_1_0.rst): `make signoff` on a clean checkout of
+commit `20c1531`, then, after two fixes to the head's clock gates, the top's sign-off, the tile's
+IR at all eight bump alignments, the project's scripts, the scan and reset checks and the hand-off
+on commit `75c331e` in the same build folder. The tile's layout came out bit-identical in both,
+so its sign-off of the first run stands. The RTL is frozen at commit `5329a8f`.
 
 Closed:
 
@@ -27,70 +30,68 @@ Closed:
   router marker, and every timing target holds in each level's own sign-off (table below).
 - The tile's sign-off passes every check but the static IR drop, DRC and the die-area goal
   among them (SIGNOFF OPEN on `ir` alone).
-- The top's sign-off passes 27 checks, its timing audit (clocks, constraints, exceptions), DRC,
-  LVS and slack in both modes and corners among them (SIGNOFF OPEN on `ir` and `levels`).
-- The project's own checks pass on the same builds, but for flat timing in the func mode: skew,
-  SLVT share, scan shift through all 175 chains, the four-state reset check, the floorplan and
-  scan targets, equivalence of the final netlists with the RTL, and the hand-off views timed
-  afresh (`make handoff-check`, every level, mode and corner within 10 ps of sign-off; see [Hand-off](runs/handoff.rst)).
+- The top's release sign-off (run 6, commit `75c331e`) passes 27 checks, its timing audit
+  (clocks, constraints, exceptions), DRC, LVS, slack in both modes and corners and the mutants
+  (30 of 30, 20 of 20) among them. It is open on `ir` and `levels`, and failed `record` only
+  because the top's recorded figures had been dropped (see Not done).
+- Flat timing of the release build in the func mode: SS setup +30.2 ps and hold +4.2 ps, FF
+  setup +189.3 ps and hold +0.3 ps (from -2.9 and -4.3 ps before the skid gates).
+- The bench tests every outcome that the interface document gives where requests meet, and
+  the four mutants that survived the last round now fail it.
 
-CI (`.ci/run`, which runs `make ci`) passed 21 of 21 on a clean clone of commit `9885ff9` in 32
-minutes, just over the 30 minutes aimed at; the later commits change records, documents, the
-pending list and the `signoff` target, none of which `make ci` runs.
+CI (`.ci/run`, which runs `make ci`) passed 24 of 24 on a clean clone of commit `6b25897` in 38
+minutes with an empty HOME, while the top's release sign-off ran on the same machine; it was not
+timed alone, and the 30 minutes aimed at is not shown. The later commits change records and
+documents only.
 
 Open, each a row in `signoff/pending` with its figure and cause:
 
-- The tile's static IR drop: 4.19% on VDD and 3.12% on VSS on the worst of the eight bump
-  alignments, against its 1.8% share. Two approaches were made, uniform straps in three widths
-  and pitches (best 6.06%) and M6 trunks under the bump rows (the layout); wider M5 risers no
-  longer routed. See [Tile grid](runs/tile_grid.rst).
-- The top's static IR drop with each tile counted at its own run's power: 1.05% on VDD and
-  1.02% on VSS against its 0.6% share, worst inside `u_tile_3` between two bump squares. See
-  [Top on the new tile](runs/top_rebuild.rst) and [IR over the alignments](runs/ir_sum.rst).
-- Flat timing: hold misses by 4.3 ps at FF and 2.9 ps at SS on the traffic manager's inputs into
-  the head's skids. Flat, the port budgets count from the mean of all 65,785 registers, which lies
-  among the tiles', and the head is clocked about 40 ps later; each level's own sign-off meets
-  these paths.
+- The tile's static IR drop: 4.19% on VDD and 3.12% on VSS on `u_tile_6`, the worst of the eight
+  bump alignments (2.5% to 3.8% on the others), against its 1.8% share. Two approaches were made,
+  uniform straps in three widths and pitches (best 6.06%) and M6 trunks under the bump rows (the
+  layout); wider M5 risers no longer routed. See [Tile grid](runs/tile_grid.rst).
+- The top's static IR drop with each tile counted at its own run's power: 0.71% on VDD and 0.81% on VSS
+  against its 0.6% share, worst inside `u_tile_3` between two bump squares, after M9 was run over
+  the whole die (from 1.05% and 1.02%). See [M9 over the whole top](runs/top_grid.rst).
 - The top's `levels` check, which needs a tile sign-off that passes, and the sum of the two
   levels' drops (`ir_sum`).
 
 Not done:
 
-- Release 1.0. `make signoff` has not been run from a clean checkout, so no commit is named as
-  the release and nothing is tagged; 1.0 is not signed off.
-- The bench does not yet test five outcomes that the interface document gives from the RTL: a
-  map write while that thread's PHVs are in flight, an index write while the history holds
-  entries, both resets at once with an access waiting, a request held through `reg_rst_n`, and a
-  core reset shorter than eight cycles during an access.
-- Surviving mutants got no better test in this round: at the tile a payload bit inverted in the
-  east stage (every copy inverts it, so it cancels over the eight tiles) and a stuck map write
-  enable; at the top a stuck result-map bit, a crossbar select bit and a merge entry bit.
-- The tile's seven other alignments were measured on layout T2, which differs from the final tile
-  in one net; the worst one, `u_tile_6`, was measured again on the final tile with the same
-  result.
+- `make signoff` was not repeated whole on a fresh build folder at commit `75c331e`; see the
+  release record for what each run covered. On the release build of `75c331e`, the top's run
+  with `--record`, the shift-mode flat timing, skew, SLVT, IR sum and IR maps scripts, the scan
+  and reset checks and the hand-off check had not finished when this was written, and the
+  table gives their figures from earlier builds where marked.
+- The tile's release sign-off caught 29 of 30 mutants: a payload bit inverted in the east stage
+  survived, because every copy inverts it and it cancels over the eight tiles. The bench of the
+  tile alone that catches it (commit `9d6d38e`) came after that sign-off, which was not
+  repeated. Its own run of the mutants check caught 30 of 30 and 20 of 20. The sign-off
+  command's release bars would not count that bench.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress | bench `+test=workload` (tile run 5) |
-| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (both modes) | tile sign-off run 5 |
-| Hold at FF, tile | slack >= 0 | +1.0 ps | tile sign-off run 5 |
-| Setup and hold, top | slack >= 0 | +49.5 ps, +0.7 ps (42 of 42 items) | top sign-off run 4 |
-| Flat timing across the hierarchy | slack >= 0 | func SS +57.4 / -2.9 ps, func FF +201.9 / -4.3 ps (open); shift SS +928.6 / +14.4 ps, FF +1117.0 / +0.4 ps | `make flat-timing` on the same builds |
-| Skew within a tile | 60 ps | 18.0 ps (16.4 ps derated midpoints) | `make skew` |
-| Skew across the hierarchy | 120 ps | 43.0 ps over 65,785 registers | `make skew` |
-| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 20.1 ps flat; 21.4 ps by the top's sign-off | sign-off runs, `make skew` |
-| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | tile sign-off run 5 |
-| Tile die area (goal) | 9,900 um2 | 9,699 um2 | tile sign-off run 5 |
-| Top die area (goal) | 114,000 um2 | 111,890 um2 | top sign-off run 4 |
-| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | tile sign-off run 5 |
-| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized | top sign-off run 4 |
-| SLVT share per level | 28% | 0% at both levels | `make slvt` |
-| Static IR drop, tile share | 1.8% at virus power | 4.19% VDD, 3.12% VSS on `u_tile_6`, 36.7 mW (open) | tile sign-off run 5 |
-| Static IR drop, top share | 0.6% at virus power | 1.05% VDD, 1.02% VSS, tiles at 36.7 mW each, 320.4 mW in all (open) | top sign-off run 4 |
-| Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk | `make check-scan` |
+| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress | bench `+test=workload` (tile run 6) |
+| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (both modes) | tile sign-off run 6 |
+| Hold at FF, tile | slack >= 0 | +1.0 ps | tile sign-off run 6 |
+| Setup and hold, top | slack >= 0 | +26.8 ps, +0.1 ps (42 of 42 items) | top sign-off run 6 |
+| Flat timing across the hierarchy | slack >= 0 | func SS +30.2 / +4.2 ps, func FF +189.3 / +0.3 ps; shift not yet run on this build | `make flat-timing`, release build |
+| Skew within a tile | 60 ps | 18.0 ps (tile sign-off run 5 build, the same tile) | `make skew`, release build |
+| Skew across the hierarchy | 120 ps | 43.0 ps over 65,785 registers (top of `f68fad5`, not yet run on this build) | `make skew`, release build |
+| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 20.1 ps (top of `f68fad5`) flat; 17.9 ps by the top's sign-off | sign-off runs, `make skew` |
+| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 43.3 ps top | sign-off runs 6 |
+| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | tile sign-off run 6 |
+| Tile die area (goal) | 9,900 um2 | 9,699 um2 | tile sign-off run 6 |
+| Top die area (goal) | 114,000 um2 | 111,889 um2 | top sign-off run 6 |
+| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | tile sign-off run 6 |
+| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (39,153 placed, 16,650 of them hold buffers) | top sign-off run 6 |
+| SLVT share per level | 28% | 0% at both levels (builds of `f68fad5`) | `make slvt`, release build |
+| Static IR drop, tile share | 1.8% at virus power | 4.19% VDD, 3.12% VSS on `u_tile_6`, 36.7 mW (open) | tile sign-off run 6, `make ir-copies` |
+| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS, tiles at 36.7 mW each, 319.2 mW in all (open) | top sign-off run 6 |
+| Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk (builds of `f68fad5`) | `make check-scan`, release build |
 | Channels between tiles | 10 um | 6.13 um | floorplan check |
-| Coverage | 90% lines and branches | 100% and 100% | tile sign-off run 5 |
-| Mutants | 85% and 70% | top 27/30 and 20/20, tile 29/30 and 19/20 | sign-off runs |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off runs 6 |
+| Mutants | 85% and 70% | top 30/30 and 20/20, tile 29/30 and 20/20 (30/30 with the tile bench, after the release) | sign-off runs 6 |
 
 The tile's drop at each of the eight alignments is in [Tile grid](runs/tile_grid.rst). Per-rail
 IR maps of the virus run: [tile VDD](doc/images/ir_phv_tile_VDD.png),
