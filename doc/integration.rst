@@ -119,13 +119,13 @@ Clocks
    * - ``clk``
      - 740.7 ps (1.35 GHz)
      - 10 ns
-     - 438.2 ps
-     - 43.0 ps over 65,785 registers
+     - 440.1 ps
+     - 46.1 ps over 65,785 registers
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
-     - 125.9 ps
-     - 2.3 ps over 89 registers
+     - 125.8 ps
+     - 2.8 ps over 89 registers
 
 The two clocks are asynchronous in both modes, and each has 22 ps of setup
 and 8 ps of hold uncertainty. Every crossing between them lies inside the
@@ -344,15 +344,15 @@ the top's own cells (top sign-off run 6).
      - 0.6%
      - top sign-off run 6 (release 1.0), on the top of commit ``75c331e``
    * - sum
-     - 5.24%
-     - 4.14%
+     - 4.91%
+     - 3.93%
      - 2.4%
      - the two rows above
 
 The drop of each alignment, from one ``--only power,ir`` run per copy, and
 each alignment's sum with the top's drop at the virus power and at 1.25
 times it are in the run record "IR drop over the eight bump alignments".
-The worst sum is 5.24% on VDD at the virus power, 6.55% at 1.25 times,
+The worst sum is 4.91% on VDD at the virus power, 6.13% at 1.25 times,
 against 3%.
 Both levels miss their shares (see "Open items"). Per-rail maps of the virus
 run are in ``doc/images`` (``ir_phv_tile_VDD.png`` and the like), drawn from
@@ -486,10 +486,10 @@ same either way, so the registers are timed as sign-off times them.
 
 ``make handoff-check`` loads the hand-off files in a fresh timer session for
 each mode and corner and compares the worst setup and hold slack with the
-sign-off report of the same layout, within 10 ps. On the layouts of tile
-sign-off run 5 and top sign-off run 4 every session passed, the top's
-worst setup reading 45.9 ps against sign-off's 49.5 ps and its worst hold
-2.9 ps against 0.7 ps.
+sign-off report of the same layout, within 10 ps. On the release layouts
+(tile sign-off run 6, top sign-off run 6) every session passed, the top's
+worst setup at SS reading 25.1 ps against sign-off's 26.8 ps and its worst
+hold at FF 1.0 ps against 0.1 ps.
 
 
 Open items
@@ -522,7 +522,7 @@ levels check.
        nearest VDD square, where the current spreads over M9 and M8 of
        0.4 ohm a square, M8 at its densest pairs.
    * - IR sum
-     - 5.24% on VDD, 4.14% on VSS against 2.4%
+     - 4.91% on VDD, 4.59% on VSS against 2.4%
      - Each level misses its share.
    * - levels check of the top
      - open

@@ -382,3 +382,23 @@ decided something is linked in the last column.
      - 0
      - 82,338
      - `Release 1.0 <release_1_0.rst>`_
+   * - SO6
+     - top
+     - sign-off, release (commit 75c331e), record rows missing
+     - +26.8
+     - 0
+     - +0.1
+     -
+     - 0
+     - 4,642 (own cells)
+     - `Release 1.0 <release_1_0.rst>`_
+   * - SO7
+     - top
+     - sign-off with --record, same build
+     - +26.8
+     - 0
+     - +0.1
+     -
+     - 0
+     - 4,642 (own cells)
+     - `Release 1.0 <release_1_0.rst>`_

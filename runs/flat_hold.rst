@@ -87,4 +87,6 @@ about 1.4 ps (FF) to 3.6 ps (SS) better hold than the sign-off's parasitics on t
 The ICGx4 gates were first tried at 4 threads. The flow then built the same top at 8 threads,
 with an identical DEF (its ECO stage: setup +46.4 ps, hold +6.1 ps, no router marker). The tile
 was built again from its clock tree step, because the step's script changed, and came out
-identical too. The figures of the ICGx5 build are in the README and the release record.
+identical too. The figures of the release build, with ICGx6p67DC, are in the README and the release record: flat
+hold +4.2 ps at SS and +0.3 ps at FF in the func mode, and -0.3 ps at FF in the shift mode on one
+path from ``par_valid`` into the head's write pointer, which stays listed.

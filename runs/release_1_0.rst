@@ -72,17 +72,23 @@ second bench (see the record list), which touch neither layout. The clone was mo
      - SIGNOFF FAIL, 27 passed, failed ``record``, open ``ir`` (0.71% VDD, 0.81% VSS) and
        ``levels``; clocks pass (43.3 ps of slew at most), setup +26.8 ps, hold +0.1 ps
    * - top sign-off with ``--record`` (run 7)
-     - 08:38 to (running)
-     - not finished when this record was written
+     - 08:38 to 09:37
+     - SIGNOFF OPEN, 27 passed, open ``ir`` and ``levels``, ``record`` not applicable (the top's
+       18 figures written to ``runs/signoff.csv``); the same figures as run 6
    * - the project's scripts (``make -k sign-off-scripts``)
-     - 08:37 to (running)
-     - not finished when this record was written
+     - 08:37 to 09:26
+     - flat timing: func SS +30.2 / +4.2 ps, FF +189.3 / +0.3 ps, shift SS +925.8 / +16.8 ps,
+       shift FF +1115.1 / -0.3 ps (open, ``par_valid`` to ``u_head.write_pointer[0]``); skew
+       18.0 ps in a tile and 46.1 ps across the hierarchy; SLVT 0% at both levels; IR sum
+       4.91% on VDD and 4.59% on VSS at the worst alignments (open); IR maps drawn
    * - scan and reset checks of both levels
-     - after the scripts
-     - not finished when this record was written
+     - 09:26 to 09:27
+     - scan shift through 20 tile chains and 175 top chains, and the four-state reset check, pass
+       at both levels
    * - ``make handoff`` and ``make handoff-check``
-     - after the scan checks
-     - not finished when this record was written
+     - 08:47 to 09:35
+     - every level, mode and corner within 10 ps of sign-off; the top's worst setup 25.1 ps
+       against 26.8 ps (SS), worst hold 1.0 ps against 0.1 ps (FF)
 
 The first top sign-off at ``75c331e`` failed ``record`` because the top's rows had been taken out
 of ``runs/signoff.csv`` to be written again, and the command asks for a run with ``--record``
@@ -91,7 +97,14 @@ for that::
     error run: runs/signoff.csv has no row for phv_top: run once with --record, and commit it
 
 Run 7 is that run, on the same build, in a folder of its own so that the scripts could read run 6
-meanwhile.
+meanwhile. The hand-off was made beside the scripts and checked after them.
+
+Verdicts
+--------
+
+Tile: SIGNOFF OPEN on ``ir`` (run 6). Top: SIGNOFF OPEN on ``ir`` and ``levels`` (run 7). The
+project's checks that miss are listed in ``signoff/pending``: the IR sum and one flat hold path
+in the shift mode. Release 1.0 is therefore not signed off.
 
 What was not run
 ----------------

@@ -16,3 +16,21 @@ phv_tile,setup_slack_ns,0.038654
 phv_tile,synth_cells,24704
 phv_tile,timed_endpoints,34722
 phv_tile,wire_length_um,314611
+phv_top,bench_cycles,43366
+phv_top,bench_egress_mpps,675.04
+phv_top,bench_ingress_mpps,675.04
+phv_top,bench_virus_end_ns,32085.3
+phv_top,bench_virus_start_ns,23044.7
+phv_top,cell_area_um2,4641.59
+phv_top,core_area_um2,109881
+phv_top,die_area_um2,111889
+phv_top,excepted_endpoints,376
+phv_top,exceptions,10
+phv_top,hold_slack_ns,8.9e-05
+phv_top,max_delays_ns,1.4
+phv_top,period_ns,0.7407
+phv_top,power_mw,319.228
+phv_top,setup_slack_ns,0.026808
+phv_top,synth_cells,9795
+phv_top,timed_endpoints,59748
+phv_top,wire_length_um,537275

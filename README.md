@@ -32,10 +32,14 @@ Closed:
   among them (SIGNOFF OPEN on `ir` alone).
 - The top's release sign-off (run 6, commit `75c331e`) passes 27 checks, its timing audit
   (clocks, constraints, exceptions), DRC, LVS, slack in both modes and corners and the mutants
-  (30 of 30, 20 of 20) among them. It is open on `ir` and `levels`, and failed `record` only
-  because the top's recorded figures had been dropped (see Not done).
-- Flat timing of the release build in the func mode: SS setup +30.2 ps and hold +4.2 ps, FF
-  setup +189.3 ps and hold +0.3 ps (from -2.9 and -4.3 ps before the skid gates).
+  (30 of 30, 20 of 20) among them. It failed `record` only because the top's recorded figures
+  had been dropped to be written again; the run with `--record` on the same build (run 7) is
+  SIGNOFF OPEN on `ir` and `levels` with the same 27 checks passed.
+- The project's own checks on the release build: flat timing in the func mode (SS setup
+  +30.2 ps and hold +4.2 ps, FF +189.3 ps and +0.3 ps, from -2.9 and -4.3 ps before the skid
+  gates), skew, SLVT share, scan shift through all 175 chains, the four-state reset check and
+  the hand-off views timed afresh (`make handoff-check`: every level, mode and corner within
+  10 ps of sign-off; see [Hand-off](runs/handoff.rst)).
 - The bench tests every outcome that the interface document gives where requests meet, and
   the four mutants that survived the last round now fail it.
 
@@ -54,15 +58,14 @@ Open, each a row in `signoff/pending` with its figure and cause:
   against its 0.6% share, worst inside `u_tile_3` between two bump squares, after M9 was run over
   the whole die (from 1.05% and 1.02%). See [M9 over the whole top](runs/top_grid.rst).
 - The top's `levels` check, which needs a tile sign-off that passes, and the sum of the two
-  levels' drops (`ir_sum`).
+  levels' drops (`ir_sum`: 4.91% on VDD and 4.59% on VSS at the worst alignments, against 2.4%).
+- Flat timing in the shift mode at FF: hold misses by 0.3 ps on one path, from `par_valid` into
+  the head's write pointer. The top's own sign-off meets it in both modes.
 
 Not done:
 
 - `make signoff` was not repeated whole on a fresh build folder at commit `75c331e`; see the
-  release record for what each run covered. On the release build of `75c331e`, the top's run
-  with `--record`, the shift-mode flat timing, skew, SLVT, IR sum and IR maps scripts, the scan
-  and reset checks and the hand-off check had not finished when this was written, and the
-  table gives their figures from earlier builds where marked.
+  release record for what each run covered.
 - The tile's release sign-off caught 29 of 30 mutants: a payload bit inverted in the east stage
   survived, because every copy inverts it and it cancels over the eight tiles. The bench of the
   tile alone that catches it (commit `9d6d38e`) came after that sign-off, which was not
@@ -75,20 +78,20 @@ Not done:
 | Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (both modes) | tile sign-off run 6 |
 | Hold at FF, tile | slack >= 0 | +1.0 ps | tile sign-off run 6 |
 | Setup and hold, top | slack >= 0 | +26.8 ps, +0.1 ps (42 of 42 items) | top sign-off run 6 |
-| Flat timing across the hierarchy | slack >= 0 | func SS +30.2 / +4.2 ps, func FF +189.3 / +0.3 ps; shift not yet run on this build | `make flat-timing`, release build |
-| Skew within a tile | 60 ps | 18.0 ps (tile sign-off run 5 build, the same tile) | `make skew`, release build |
-| Skew across the hierarchy | 120 ps | 43.0 ps over 65,785 registers (top of `f68fad5`, not yet run on this build) | `make skew`, release build |
-| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 20.1 ps (top of `f68fad5`) flat; 17.9 ps by the top's sign-off | sign-off runs, `make skew` |
+| Flat timing across the hierarchy | slack >= 0 | func SS +30.2 / +4.2 ps, FF +189.3 / +0.3 ps; shift SS +925.8 / +16.8 ps, FF +1115.1 / -0.3 ps (open) | `make flat-timing`, release build |
+| Skew within a tile | 60 ps | 18.0 ps (16.4 ps derated midpoints) | `make skew`, release build |
+| Skew across the hierarchy | 120 ps | 46.1 ps over 65,785 registers | `make skew`, release build |
+| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 19.4 ps flat; 17.9 ps by the top's sign-off | sign-off runs, `make skew` |
 | Clock slew at registers | 60 ps at TT | 30.4 ps tile, 43.3 ps top | sign-off runs 6 |
 | Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | tile sign-off run 6 |
 | Tile die area (goal) | 9,900 um2 | 9,699 um2 | tile sign-off run 6 |
 | Top die area (goal) | 114,000 um2 | 111,889 um2 | top sign-off run 6 |
 | Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | tile sign-off run 6 |
 | Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (39,153 placed, 16,650 of them hold buffers) | top sign-off run 6 |
-| SLVT share per level | 28% | 0% at both levels (builds of `f68fad5`) | `make slvt`, release build |
+| SLVT share per level | 28% | 0% at both levels | `make slvt`, release build |
 | Static IR drop, tile share | 1.8% at virus power | 4.19% VDD, 3.12% VSS on `u_tile_6`, 36.7 mW (open) | tile sign-off run 6, `make ir-copies` |
 | Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS, tiles at 36.7 mW each, 319.2 mW in all (open) | top sign-off run 6 |
-| Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk (builds of `f68fad5`) | `make check-scan`, release build |
+| Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift | `make check-scan`, release build |
 | Channels between tiles | 10 um | 6.13 um | floorplan check |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off runs 6 |
 | Mutants | 85% and 70% | top 30/30 and 20/20, tile 29/30 and 20/20 (30/30 with the tile bench, after the release) | sign-off runs 6 |
