@@ -45,8 +45,8 @@ Closed:
 
 CI (`.ci/run`, which runs `make ci`) passed 24 of 24 on a clean clone of commit `6b25897` in 38
 minutes with an empty HOME, while the top's release sign-off ran on the same machine; it was not
-timed alone, and the 30 minutes aimed at is not shown. The later commits change records and
-documents only.
+timed alone, and the 30 minutes aimed at is not shown. The later commits change records, the
+documents, the pending list and the recorded sign-off figures only.
 
 Open, each a row in `signoff/pending` with its figure and cause:
 
