@@ -51,6 +51,14 @@ set register [at_mean_arrival reg_clk]
 set head_in [get_ports {par_valid par_phv* tm_valid tm_phv*}]
 set_input_delay {*}$core -max 333.4 $head_in
 set_input_delay {*}$core -min 0 $head_in
+# Hold margin at the head's inputs, in the flow only. The flow's budgets count from the register nearest
+# the mean arrival at both corners at once, sign-off's from the one nearest the mean at each corner, and
+# flat timing's from the mean of all registers, the tiles' included. On the head's inputs these lay about
+# 6 ps apart at FF (release 1.0: +6.1 ps in the flow, +0.1 ps in sign-off and -0.3 ps flat in shift), so
+# the flow repairs their hold against data that arrives 5 ps before the budget allows.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -min -5 $head_in
+}
 set_output_delay {*}$core -max 333.4 [get_ports {par_ready tm_ready}]
 set_output_delay {*}$core -min 0 [get_ports {par_ready tm_ready}]
 
