@@ -202,14 +202,21 @@ STA_SESSION := timeout 2h sta -no_splash -threads 4 -exit
 .PHONY: sign-off-scripts flat-timing skew slvt ir-sum ir-maps sign-off-scripts-selftest
 sign-off-scripts: flat-timing skew slvt ir-sum ir-maps
 
+# The two modes of a corner run side by side
 flat-timing:
-	@status=0; for mode in func shift; do for corner in SS FF; do \
-	  out=$(CHECKS_OUT)/flat_timing/$$mode/$$corner; mkdir -p $$out; \
-	  SIGNOFF_MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_OUT) REPORT_DIR=$$out \
-	  $(STA_SESSION) checks/flat_timing.tcl > $$out/sta.log 2>&1 || status=1; \
-	  grep -E '^(PASS|OPEN|FAIL|flat_timing) |^ +-?[0-9.]+  ' $$out/sta.log; \
-	  grep -qE "^(PASS|OPEN) flat_timing $$mode $$corner" $$out/sta.log || status=1; \
-	done; done; exit $$status
+	@status=0; for corner in SS FF; do \
+	  for mode in func shift; do \
+	    out=$(CHECKS_OUT)/flat_timing/$$mode/$$corner; mkdir -p $$out; \
+	    SIGNOFF_MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_OUT) REPORT_DIR=$$out \
+	    $(STA_SESSION) checks/flat_timing.tcl > $$out/sta.log 2>&1 & \
+	  done; \
+	  for mode in func shift; do wait -n || status=1; done; \
+	  for mode in func shift; do \
+	    out=$(CHECKS_OUT)/flat_timing/$$mode/$$corner; \
+	    grep -E '^(PASS|OPEN|FAIL|flat_timing) |^ +-?[0-9.]+  ' $$out/sta.log; \
+	    grep -qE "^(PASS|OPEN) flat_timing $$mode $$corner" $$out/sta.log || status=1; \
+	  done; \
+	done; exit $$status
 
 skew:
 	@status=0; for view in phv_tile flat; do \
@@ -237,15 +244,19 @@ sign-off-scripts-selftest:
 	checks/sign_off_scripts_selftest.sh
 
 # Full sign-off: every level from the sources to GDS, the sign-off command at each level, tile first,
-# then the project's own scripts
-.PHONY: signoff
+# then the project's own scripts. The tile's sign-off runs beside the top's layout, and the tile's IR
+# runs at the eight bump alignments beside the top's sign-off; each side's log is printed once it ends.
 # A failing step does not stop the ones after it; the target fails at the end if any step failed.
-signoff: gds
-	@status=0; \
-	signoff run signoff/phv_tile.toml --out $(SIGNOFF_OUT)/phv_tile || status=1; \
+.PHONY: signoff
+signoff: $(TILE)/final.gds
+	@status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run signoff/phv_tile.toml --out $(SIGNOFF_OUT)/phv_tile > $(SIGNOFF_OUT)/phv_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) gds || status=1; \
+	wait $$tile || status=1; cat $(SIGNOFF_OUT)/phv_tile.log; \
+	$(MAKE) ir-copies > $(SIGNOFF_OUT)/ir_copies.log 2>&1 & copies=$$!; \
 	signoff run signoff/phv_top.toml --out $(SIGNOFF_OUT)/phv_top || status=1; \
-	$(MAKE) ir-copies || status=1; \
-	$(MAKE) -k sign-off-scripts || status=1; \
+	wait $$copies || status=1; cat $(SIGNOFF_OUT)/ir_copies.log; \
+	$(MAKE) -k -j3 -Otarget sign-off-scripts || status=1; \
 	for level in phv_tile phv_top; do \
 	  $(MAKE) check-scan LEVEL=$$level || status=1; \
 	  $(MAKE) check-xprop LEVEL=$$level || status=1; \
