@@ -26,11 +26,11 @@ phv_top,core_area_um2,109881
 phv_top,die_area_um2,111889
 phv_top,excepted_endpoints,376
 phv_top,exceptions,10
-phv_top,hold_slack_ns,8.9e-05
+phv_top,hold_slack_ns,0.000133
 phv_top,max_delays_ns,1.4
 phv_top,period_ns,0.7407
-phv_top,power_mw,319.228
-phv_top,setup_slack_ns,0.026808
+phv_top,power_mw,319.238
+phv_top,setup_slack_ns,0.030525
 phv_top,synth_cells,9795
 phv_top,timed_endpoints,59748
-phv_top,wire_length_um,537275
+phv_top,wire_length_um,538149
