@@ -59,7 +59,15 @@ plain ``-clock``, and afterwards it adds the register nearest the mean as
 ``-reference_pin``, so the layout flow must read the constraints again once
 ``::clock_tree_built`` is 1. Until then, output paths look about one tree
 depth tighter than sign-off will see them, and input paths as much looser.
-All minimum delays are 0.
+All minimum delays are 0 in sign-off and hand-off.
+
+In the flow alone, the head's inputs (``par_valid``, ``par_phv``, ``tm_valid`` and ``tm_phv``)
+have a minimum input delay of -5 ps, so that hold repair pads them against data 5 ps earlier than
+the budget allows. The flow takes as reference the register nearest the mean at both corners at
+once, sign-off the one nearest the mean at the corner it times, and flat timing the mean of all
+registers, the tiles' included. On the head's inputs these lay about 6 ps apart at FF, which used
+up the flow's 6 ps hold margin: at commit ``75c331e`` sign-off read +0.1 ps there and flat timing
+-0.3 ps in the shift mode. This is a margin of the flow and no exception; no sign-off mode reads it.
 
 
 Top budgets

@@ -90,3 +90,55 @@ was built again from its clock tree step, because the step's script changed, and
 identical too. The figures of the release build, with ICGx6p67DC, are in the README and the release record: flat
 hold +4.2 ps at SS and +0.3 ps at FF in the func mode, and -0.3 ps at FF in the shift mode on one
 path from ``par_valid`` into the head's write pointer, which stays listed.
+
+The head's inputs in the flow's constraints
+-------------------------------------------
+
+The one path left, ``par_valid`` into ``u_head.write_pointer[0]`` at FF in the shift mode, and
+the top's own worst hold of +0.1 ps on the head's inputs have one cause: the port budgets count
+from a reference register, and the flow, sign-off and flat timing each pick another one. The flow
+loads both corners and takes the register nearest the mean at both at once; sign-off takes the
+one nearest the mean at the corner it times; flat timing takes the mean of all registers, the
+tiles' included. The flow had repaired the head's inputs to its 6 ps margin, and sign-off read
++0.1 ps on the same paths (``par_phv[40]`` into ``u_head.skid_entry[0].slice[1].data[8]``), so
+the references lay about 6 ps apart at FF. Flat, in the shift mode, the reference was a payload
+register of ``u_tile_5`` at 245.6 ps and the write pointer's clock 293.1 ps::
+
+    Startpoint: par_valid (input port clocked by clk)
+    Endpoint: u_head.write_pointer[0]$_DFF_P_
+                  9.85    0.57  245.59 ^ u_tile_5/u_payload_east.data_out[286]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                  9.18    0.27  293.07 ^ u_head.write_pointer[0]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
+                                 -0.28   slack (VIOLATED)
+
+The top's constraints now give the head's inputs (``par_valid``, ``par_phv``, ``tm_valid``,
+``tm_phv``) a minimum input delay of -5 ps in the flow's mode only, so that hold repair pads them
+against data 5 ps early; neither sign-off mode reads it. The top was built again on the same tile
+(commit ``377b473``): 426 more hold buffers (17,076), setup +15.2 ps and hold +6.2 ps after the
+ECO stage (flow), no router marker. Flat timing with the flow's extraction of the top, the tile's
+sign-off parasitics and the same script as ``make flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mode and corner
+     - Worst hold before (release build of ``75c331e``, sign-off parasitics)
+     - Worst hold after (commit ``377b473``, the flow's extraction)
+   * - func FF
+     - +0.3 ps
+     - +3.8 ps (``res_data[570]`` into ``u_tile_1``)
+   * - shift FF
+     - -0.3 ps
+     - +3.5 ps (``scan_in[32]`` into ``u_tile_1``)
+   * - func SS
+     - +4.2 ps
+     - +11.5 ps
+   * - shift SS
+     - +16.8 ps
+     - +22.0 ps
+
+The worst flat paths are now the tiles' inputs, no longer the head's. The top's sign-off slack
+check on the same layout (``--only size,routing,power,slack --record``) read the head's inputs at
++3.8 ps (``tm_phv``) and +5.6 ps (``par_phv``) at FF, from +0.1 ps; its worst hold stays +0.1 ps,
+now on ``res_data`` into ``u_tile_1``, which the tiles' timing views bound, and which flat timing
+reads at +3.8 ps. The whole release run on this commit is in the release record.
