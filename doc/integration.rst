@@ -119,20 +119,20 @@ Clocks
    * - ``clk``
      - 740.7 ps (1.35 GHz)
      - 10 ns
-     - 440.1 ps
-     - 46.1 ps over 65,785 registers
+     - 438.6 ps
+     - 48.4 ps over 65,785 registers
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
-     - 125.8 ps
-     - 2.8 ps over 89 registers
+     - 127.0 ps
+     - 2.6 ps over 89 registers
 
 The two clocks are asynchronous in both modes, and each has 22 ps of setup
 and 8 ps of hold uncertainty. Every crossing between them lies inside the
 register port and its reset synchronizers and is bounded at 1.4 ns there,
 so the chip needs no phase relation between them. The arrivals are the
 derated midpoints that the project's skew script (``make skew``) found on
-the outputs of tile sign-off run 6 and top sign-off run 6 (release 1.0). They are the
+the outputs of tile sign-off run 7 and top sign-off run 8 (release 1.0). They are the
 block's insertion delays, which the chip's clock tree balances against, and
 the hand-off constraints below hold them as numbers for each corner.
 
@@ -321,8 +321,8 @@ configuration uses the worst, ``u_tile_6``. The top is fed at points 2 um
 apart along its M9 straps inside the bump squares, and it counts each tile at the power of the
 tile's own sign-off run on the same GDS.
 
-The virus run draws 36.7 mW per tile (tile sign-off run 6) and 25.3 mW in
-the top's own cells (top sign-off run 6).
+The virus run draws 36.7 mW per tile (tile sign-off run 7) and 25.3 mW in
+the top's own cells (top sign-off run 8; 319.2 mW in all).
 
 .. list-table::
    :header-rows: 1
@@ -337,12 +337,12 @@ the top's own cells (top sign-off run 6).
      - 4.19% (26.4 mV)
      - 3.12% (19.7 mV)
      - 1.8%
-     - tile sign-off run 6 (release 1.0), on the tile of commit ``d6572f0``
+     - tile sign-off run 7 (release 1.0), on the tile of commit ``d6572f0``
    * - top
      - 0.71%
      - 0.81%
      - 0.6%
-     - top sign-off run 6 (release 1.0), on the top of commit ``75c331e``
+     - top sign-off run 8 (release 1.0), on the top of commit ``49cef10``
    * - sum
      - 4.91%
      - 3.93%
@@ -487,18 +487,18 @@ same either way, so the registers are timed as sign-off times them.
 ``make handoff-check`` loads the hand-off files in a fresh timer session for
 each mode and corner and compares the worst setup and hold slack with the
 sign-off report of the same layout, within 10 ps. On the release layouts
-(tile sign-off run 6, top sign-off run 6) every session passed, the top's
-worst setup at SS reading 25.1 ps against sign-off's 26.8 ps and its worst
-hold at FF 1.0 ps against 0.1 ps.
+(tile sign-off run 7, top sign-off run 8) every session passed, the top's
+worst setup at SS reading 25.7 ps against sign-off's 30.5 ps and its worst
+hold at FF 6.2 ps against 0.1 ps.
 
 
 Open items
 ==========
 
-The block is not signed off. In release 1.0 the tile's sign-off (run 6)
+The block is not signed off. In release 1.0 the tile's sign-off (run 7)
 passes every check but the static IR drop, on the tile of commit
-``d6572f0``. The top's sign-off (run 6), on the top of commit ``75c331e``
-built on that tile, passes 27 checks and is open on its IR drop and on the
+``d6572f0``. The top's sign-off (run 8), on the top of commit ``49cef10``
+built on that tile, passes 28 checks and is open on its IR drop and on the
 levels check.
 
 .. list-table::

@@ -402,3 +402,33 @@ decided something is linked in the last column.
      - 0
      - 4,642 (own cells)
      - `Release 1.0 <release_1_0.rst>`_
+   * - R18
+     - top
+     - ECO, final, head's inputs repaired 5 ps early (commit 377b473)
+     - +15.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 82,365
+     - `Hold across the hierarchy <flat_hold.rst>`_
+   * - SO7
+     - tile
+     - sign-off, release 1.0 (make signoff, clean clone of 49cef10)
+     - +38.7
+     - 0
+     - +1.0
+     -
+     - 0
+     - 5,285 (57.0%)
+     - `Release 1.0 <release_1_0.rst>`_
+   * - SO8
+     - top
+     - sign-off, release 1.0 (same run)
+     - +30.5
+     - 0
+     - +0.1
+     -
+     - 0
+     - 4,669 (own cells)
+     - `Release 1.0 <release_1_0.rst>`_

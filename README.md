@@ -17,36 +17,30 @@ result pins in the south, and the payload's two stages lie in the south-west. Th
 
 ## Status
 
-**Release 1.0 is not signed off.** Release 1.0 is the tag `v1.0`. Its figures come from the
-release runs of [Release 1.0](runs/release_1_0.rst): `make signoff` on a clean checkout of
-commit `20c1531`, then, after two fixes to the head's clock gates, the top's sign-off, the tile's
-IR at all eight bump alignments, the project's scripts, the scan and reset checks and the hand-off
-on commit `75c331e` in the same build folder. The tile's layout came out bit-identical in both,
-so its sign-off of the first run stands. The RTL is frozen at commit `5329a8f`.
+**Release 1.0 is not signed off.** Release 1.0 is commit `49cef10`, tagged `v1.0`, and every
+figure below comes from its release run ([Release 1.0](runs/release_1_0.rst)): one `make signoff`
+on a clean clone of that commit in an empty build folder (107 minutes), then `make handoff` and
+`make handoff-check` in the same folder. The commits after it change the records, the documents
+and the committed pictures only. The RTL is frozen at commit `5329a8f`.
 
 Closed:
 
 - Both levels are built at full size from RTL through routing, an ECO stage and GDS, with no
   router marker, and every timing target holds in each level's own sign-off (table below).
-- The tile's sign-off passes every check but the static IR drop, DRC and the die-area goal
-  among them (SIGNOFF OPEN on `ir` alone).
-- The top's release sign-off (run 6, commit `75c331e`) passes 27 checks, its timing audit
-  (clocks, constraints, exceptions), DRC, LVS, slack in both modes and corners and the mutants
-  (30 of 30, 20 of 20) among them. It failed `record` only because the top's recorded figures
-  had been dropped to be written again; the run with `--record` on the same build (run 7) is
-  SIGNOFF OPEN on `ir` and `levels` with the same 27 checks passed.
-- The project's own checks on the release build: flat timing in the func mode (SS setup
-  +30.2 ps and hold +4.2 ps, FF +189.3 ps and +0.3 ps, from -2.9 and -4.3 ps before the skid
-  gates), skew, SLVT share, scan shift through all 175 chains, the four-state reset check and
-  the hand-off views timed afresh (`make handoff-check`: every level, mode and corner within
-  10 ps of sign-off; see [Hand-off](runs/handoff.rst)).
-- The bench tests every outcome that the interface document gives where requests meet, and
-  the four mutants that survived the last round now fail it.
+- The tile's sign-off (run 7) passes every check but the static IR drop, DRC, the mutants
+  (30 of 30, 20 of 20) and the die-area goal among them: SIGNOFF OPEN on `ir` alone.
+- The top's sign-off (run 8) passes 28 checks, its timing audit (clocks, constraints,
+  exceptions), DRC, LVS, slack in both modes and corners, the mutants (30 of 30, 20 of 20) and
+  the record of its figures among them: SIGNOFF OPEN on `ir` and `levels`.
+- The project's own checks in the same run: flat timing in both modes at both corners (worst
+  hold +1.0 ps in the shift mode and +1.2 ps in func, at FF), skew, SLVT share, scan shift
+  through all 175 chains, the four-state reset check and the hand-off views timed afresh
+  (`make handoff-check`: every level, mode and corner within 10 ps of sign-off; see
+  [Hand-off](runs/handoff.rst)).
+- The bench tests every outcome that the interface document gives where requests meet.
 
-CI (`.ci/run`, which runs `make ci`) passed 24 of 24 on a clean clone of commit `6b25897` in 38
-minutes with an empty HOME, while the top's release sign-off ran on the same machine; it was not
-timed alone, and the 30 minutes aimed at is not shown. The later commits change records, the
-documents, the pending list and the recorded sign-off figures only.
+CI (`.ci/run`, which runs `make ci`) passed at the last landing (commit `9602023`) in 1,265 s
+(21 minutes), on a clean checkout with an empty HOME. It has not run on `49cef10` or later yet.
 
 Open, each a row in `signoff/pending` with its figure and cause:
 
@@ -59,42 +53,35 @@ Open, each a row in `signoff/pending` with its figure and cause:
   the whole die (from 1.05% and 1.02%). See [M9 over the whole top](runs/top_grid.rst).
 - The top's `levels` check, which needs a tile sign-off that passes, and the sum of the two
   levels' drops (`ir_sum`: 4.91% on VDD and 4.59% on VSS at the worst alignments, against 2.4%).
-- Flat timing in the shift mode at FF: hold misses by 0.3 ps on one path, from `par_valid` into
-  the head's write pointer. The top's own sign-off meets it in both modes.
 
-Not done:
-
-- `make signoff` was not repeated whole on a fresh build folder at commit `75c331e`; see the
-  release record for what each run covered.
-- The tile's release sign-off caught 29 of 30 mutants: a payload bit inverted in the east stage
-  survived, because every copy inverts it and it cancels over the eight tiles. The bench of the
-  tile alone that catches it (commit `9d6d38e`) came after that sign-off, which was not
-  repeated. Its own run of the mutants check caught 30 of 30 and 20 of 20. The sign-off
-  command's release bars would not count that bench.
+Weaknesses, not rows: the top's worst hold in its own sign-off is +0.1 ps at FF, on `res_data`
+into `u_tile_1`, which flat timing reads at +1.2 ps; the top holds 17,076 hold buffers, most on
+paths between tiles; the DRC deck samples windows (36 of 108 at the tile, 237 of 1,185 at the
+top).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress | bench `+test=workload` (tile run 6) |
-| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (both modes) | tile sign-off run 6 |
-| Hold at FF, tile | slack >= 0 | +1.0 ps | tile sign-off run 6 |
-| Setup and hold, top | slack >= 0 | +26.8 ps, +0.1 ps (42 of 42 items) | top sign-off run 6 |
-| Flat timing across the hierarchy | slack >= 0 | func SS +30.2 / +4.2 ps, FF +189.3 / +0.3 ps; shift SS +925.8 / +16.8 ps, FF +1115.1 / -0.3 ps (open) | `make flat-timing`, release build |
-| Skew within a tile | 60 ps | 18.0 ps (16.4 ps derated midpoints) | `make skew`, release build |
-| Skew across the hierarchy | 120 ps | 46.1 ps over 65,785 registers | `make skew`, release build |
-| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 19.4 ps flat; 17.9 ps by the top's sign-off | sign-off runs, `make skew` |
-| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 43.3 ps top | sign-off runs 6 |
-| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | tile sign-off run 6 |
-| Tile die area (goal) | 9,900 um2 | 9,699 um2 | tile sign-off run 6 |
-| Top die area (goal) | 114,000 um2 | 111,889 um2 | top sign-off run 6 |
-| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | tile sign-off run 6 |
-| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (39,153 placed, 16,650 of them hold buffers) | top sign-off run 6 |
-| SLVT share per level | 28% | 0% at both levels | `make slvt`, release build |
-| Static IR drop, tile share | 1.8% at virus power | 4.19% VDD, 3.12% VSS on `u_tile_6`, 36.7 mW (open) | tile sign-off run 6, `make ir-copies` |
-| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS, tiles at 36.7 mW each, 319.2 mW in all (open) | top sign-off run 6 |
-| Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift | `make check-scan`, release build |
+| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress | bench `+test=workload` (tile run 7) |
+| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (both modes) | tile sign-off run 7 |
+| Hold at FF, tile | slack >= 0 | +1.0 ps | tile sign-off run 7 |
+| Setup and hold, top | slack >= 0 | +30.5 ps, +0.1 ps (42 of 42 items) | top sign-off run 8 |
+| Flat timing across the hierarchy | slack >= 0 | func SS +32.9 / +9.5 ps, FF +186.3 / +1.2 ps; shift SS +927.7 / +21.5 ps, FF +1115.8 / +1.0 ps | `make flat-timing`, release run |
+| Skew within a tile | 60 ps | 18.0 ps (16.4 ps derated midpoints) | `make skew`, release run |
+| Skew across the hierarchy | 120 ps | 48.4 ps over 65,785 registers | `make skew`, release run |
+| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 17.4 ps flat; 16.6 ps by the top's sign-off | sign-off runs 7 and 8, `make skew` |
+| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 40.9 ps top | sign-off runs 7 and 8 |
+| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | tile sign-off run 7 |
+| Tile die area (goal) | 9,900 um2 | 9,699 um2 | tile sign-off run 7 |
+| Top die area (goal) | 114,000 um2 | 111,889 um2 | top sign-off run 8 |
+| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | tile sign-off run 7 |
+| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (39,607 placed, 17,076 of them hold buffers) | top sign-off run 8, placed cells counted in its DEF |
+| SLVT share per level | 28% | 0% at both levels | `make slvt`, release run |
+| Static IR drop, tile share | 1.8% at virus power | 4.19% VDD, 3.12% VSS on `u_tile_6`, 36.7 mW (open) | tile sign-off run 7, `make ir-copies` |
+| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS, tiles at 36.7 mW each, 319.2 mW in all (open) | top sign-off run 8 |
+| Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift | `make check-scan`, release run |
 | Channels between tiles | 10 um | 6.13 um | floorplan check |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off runs 6 |
-| Mutants | 85% and 70% | top 30/30 and 20/20, tile 29/30 and 20/20 (30/30 with the tile bench, after the release) | sign-off runs 6 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off runs 7 and 8 |
+| Mutants | 85% and 70% | 30/30 and 20/20 at both levels (tile: 29/30 "by the design's own bench alone") | sign-off runs 7 and 8 |
 
 The tile's drop at each of the eight alignments is in [Tile grid](runs/tile_grid.rst). Per-rail
 IR maps of the virus run: [tile VDD](doc/images/ir_phv_tile_VDD.png),
