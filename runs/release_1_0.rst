@@ -5,7 +5,8 @@ Release 1.0 is commit ``49cef10``, tagged ``v1.0``. It was signed off by one ``m
 a clean clone of that commit, in a new build folder under the build cache, empty at the start,
 at 8 threads for the layout, on this machine with nothing else running. ``make handoff`` and
 ``make handoff-check`` followed in the same folder. The commits after ``49cef10`` change the
-records, the README, the documents and the committed pictures only.
+records, the README, the documents and the committed pictures, and drop from ``signoff/pending``
+the row ``flat_timing``, which this run passed (a listed row that passes changes no verdict).
 
 The run
 -------

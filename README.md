@@ -21,7 +21,8 @@ result pins in the south, and the payload's two stages lie in the south-west. Th
 figure below comes from its release run ([Release 1.0](runs/release_1_0.rst)): one `make signoff`
 on a clean clone of that commit in an empty build folder (107 minutes), then `make handoff` and
 `make handoff-check` in the same folder. The commits after it change the records, the documents
-and the committed pictures only. The RTL is frozen at commit `5329a8f`.
+and the committed pictures, and drop from `signoff/pending` the flat-timing row, which that run
+passed. The RTL is frozen at commit `5329a8f`.
 
 Closed:
 
