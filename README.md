@@ -41,7 +41,9 @@ Closed:
 - The bench tests every outcome that the interface document gives where requests meet.
 
 CI (`.ci/run`, which runs `make ci`) passed at the last landing (commit `9602023`) in 1,265 s
-(21 minutes), on a clean checkout with an empty HOME. It has not run on `49cef10` or later yet.
+(21 minutes), on a clean checkout with an empty HOME. On a clean clone of commit `9eb8029` (the
+release and its records), `.ci/run` with an empty HOME passed 24 of 24 in 22.5 minutes, with two
+DRC runs of the release layouts beside it on the same machine.
 
 Open, each a row in `signoff/pending` with its figure and cause:
 
