@@ -743,8 +743,9 @@ Our estimates for the three longest paths fit with room:
 
 Hold uses 8 ps of uncertainty at both corners and is repaired at the slow
 and fast corners together. Flat timing over the hierarchy can be worse than
-either level alone, so each level's flow repairs hold with 6 ps in reserve, and the top's flow
-repairs the head's inputs against data 5 ps earlier still, since the flow, sign-off and flat
+either level alone, so the flow repairs hold with 6 ps in reserve after the clock tree and after
+global routing at both levels, and the top's flow repairs the head's inputs against data 5 ps
+earlier still, since the flow, sign-off and flat
 timing count the budgets from different reference registers (*Timing constraints*). At each
 level LVT cells are free and SLVT cells are limited to 28% of the cell
 count.
