@@ -91,13 +91,73 @@ Tile: SIGNOFF OPEN on ``ir`` (run 7). Top: SIGNOFF OPEN on ``ir`` and ``levels``
 ``levels`` follows from the tile's open IR. The project's checks that miss are the IR sum only.
 Release 1.0 is therefore not signed off: its open rows are the IR drop at both levels, the
 ``levels`` check and the IR sum, each listed in ``signoff/pending`` with its figure and cause.
+The review draws below found more: a DRC marker in the tile that fails the top's DRC where a draw
+covers it, and a draw of mutants that the top's bench misses below its bar.
 
 What was not run
 ----------------
 
-CI was not run on ``49cef10`` in this session; it runs at the next landing. A chip-level timing
+CI ran on a clean clone of ``9eb8029`` (the release with its records), with an empty HOME: 24 of
+24 in 22.5 minutes, beside two review DRC runs. A chip-level timing
 session with the top's own Liberty view was not run. The DRC deck samples windows (36 of 108 at
 the tile, 237 of 1,185 at the top), as each sign-off's notes say.
+
+Review draws after the release
+------------------------------
+
+The sign-off samples DRC windows and mutants by a seed. After the release run, other draws were
+made on the same build with ``signoff run ... --only drc`` or ``--only mutants`` and ``--seed 2``
+or ``--seed 3``, each in its own folder (excerpts in ``runs/excerpts/review_draws.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Draw
+     - Verdict
+     - Result
+   * - tile DRC, seed 2
+     - pass
+     - 36 other windows of 108
+   * - top DRC, seed 2
+     - **fail**
+     - ``V0.M1.AUX.3``: 2 markers, at (76.75, 69.17) and (166.41, 69.17), the same point
+       (36.62, 49.01) of the tile in ``u_tile_0`` and ``u_tile_1``
+   * - tile mutants, seed 2
+     - pass
+     - 28 of 30 and 20 of 20
+   * - top mutants, seed 2
+     - **fail**
+     - 25 of 30 (83.3%, at least 85%) and 19 of 20
+   * - tile mutants, seed 3
+     - pass
+     - 27 of 30 and 19 of 20; 25 of 30 (83.3%) by the design's own bench alone, which the
+       release bars would count
+   * - top mutants, seed 3
+     - pass
+     - 28 of 30 and 19 of 20
+
+The DRC marker lies in the tile's own layout: net ``_08001_`` jogs on M1 between two M2 tracks
+at x = 36.621 um, over the V0 of a cell pin, which widens the M1 around that cut (the same kind
+of marker for which the ECO stage already reroutes net ``_15548_`` from M2 up). The tile's
+release sign-off drew a window holding that point and its deck marked it, but the tile's
+sign-off did not list it; the top's judges the rule, so every copy of the tile carries it into a
+top that fails DRC wherever a draw falls on it. Of the tile's 108 windows, the two tile draws
+covered 72 and found this one point. The fix, rerouting ``_08001_`` from M2 up in the ECO stage,
+changes the tile and so the top, and needs a new release run; it was not made in this session.
+
+The surviving mutants: at the top, a crossbar select (``u_tile_3``, operand 16), two
+dependency-index bits (``u_tile_3``, ``u_tile_7``), a merge select (``u_tile_1``), the register
+port's retry on ``core_ready`` alone, the head's ``out_thread`` reset value (control), the
+handshake reset synchronizer's second stage never reset, and the register port's ``issued`` stuck
+at 1 (control); in the tile, merge, crossbar and dependency-check selects and the thread maps'
+clock-gate enable in reset (control). By the places the check names, most are select logic of one
+tile that the bench's random maps leave unexercised in that tile. The bench programs maps a few times per test, at random,
+which covers each tile's selects only in part; a sweep of every select in every tile takes many
+register writes, 71 core cycles each (bench run reset_during_access), and was not written. By reading the RTL (not run), the retry on
+``core_ready`` alone changes an access only when the core reset falls in the access's last cycle;
+the bench accepts both outcomes there, as the interface document allows either. No test was added in this session: each survivor
+is open work for the bench.
 
 Earlier release runs
 --------------------

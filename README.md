@@ -57,6 +57,17 @@ Open, each a row in `signoff/pending` with its figure and cause:
 - The top's `levels` check, which needs a tile sign-off that passes, and the sum of the two
   levels' drops (`ir_sum`: 4.91% on VDD and 4.59% on VSS at the worst alignments, against 2.4%).
 
+Found after the release by review draws of the sign-off's samples (`--seed 2` and `3`, same
+build; [Release 1.0](runs/release_1_0.rst), section "Review draws after the release"), not fixed:
+
+- DRC: the top's draw with seed 2 fails `V0.M1.AUX.3` at one point of the tile's layout, in
+  `u_tile_0` and `u_tile_1` (net `_08001_` jogs on M1 over a cell's V0). The tile's own sign-off
+  marks the point but does not list it; every copy of the tile carries it. The fix (rerouting the
+  net from M2 up in the ECO stage) changes both levels and needs a new release run.
+- Mutants: the top's draw with seed 2 catches 25 of 30 (83.3%, under its 85% bar), and the tile's
+  with seed 3 catches 25 of 30 by its own bench alone. Most survivors are selects of one tile that
+  the bench's random maps leave unexercised. No test was added.
+
 Weaknesses, not rows: the top's worst hold in its own sign-off is +0.1 ps at FF, on `res_data`
 into `u_tile_1`, which flat timing reads at +1.2 ps; the top holds 17,076 hold buffers, most on
 paths between tiles; the DRC deck samples windows (36 of 108 at the tile, 237 of 1,185 at the
