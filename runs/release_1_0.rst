@@ -143,8 +143,13 @@ of marker for which the ECO stage already reroutes net ``_15548_`` from M2 up). 
 release sign-off drew a window holding that point and its deck marked it, but the tile's
 sign-off did not list it; the top's judges the rule, so every copy of the tile carries it into a
 top that fails DRC wherever a draw falls on it. Of the tile's 108 windows, the two tile draws
-covered 72 and found this one point. The fix, rerouting ``_08001_`` from M2 up in the ECO stage,
-changes the tile and so the top, and needs a new release run; it was not made in this session.
+covered 72 and found this one point. The fix is to reroute ``_08001_`` from M2 up in the ECO stage. It was tried in a scratch clone
+(not committed): the ECO stage run again on the release tile's routed database with
+``_08001_`` added to the tile's reroute list ended with no router marker and the same slack
+(setup +33.85 ps, hold +3.53 ps in the flow), and the tile's DRC with the default draw, whose
+windows hold the point, then marked no ``V0.M1.AUX.3`` anywhere. It changes the tile and so the
+top, and needs a new release run, which did not fit in this session; main keeps the release's
+flow.
 
 The surviving mutants: at the top, a crossbar select (``u_tile_3``, operand 16), two
 dependency-index bits (``u_tile_3``, ``u_tile_7``), a merge select (``u_tile_1``), the register

@@ -63,7 +63,8 @@ build; [Release 1.0](runs/release_1_0.rst), section "Review draws after the rele
 - DRC: the top's draw with seed 2 fails `V0.M1.AUX.3` at one point of the tile's layout, in
   `u_tile_0` and `u_tile_1` (net `_08001_` jogs on M1 over a cell's V0). The tile's own sign-off
   marks the point but does not list it; every copy of the tile carries it. The fix (rerouting the
-  net from M2 up in the ECO stage) changes both levels and needs a new release run.
+  net from M2 up in the ECO stage) cleared the marker in a scratch run of the tile; it changes
+  both levels and needs a new release run, so main keeps the release's flow.
 - Mutants: the top's draw with seed 2 catches 25 of 30 (83.3%, under its 85% bar), and the tile's
   with seed 3 catches 25 of 30 by its own bench alone. Most survivors are selects of one tile that
   the bench's random maps leave unexercised. No test was added.
