@@ -16,7 +16,7 @@ with_hold_cells {
 
 # Nets routed again from M2 up: their M1 wiring broke the kit's V0.M1.AUX.3 rule in sign-off's DRC,
 # which the router does not check
-set reroute [dict get {phv_tile {M6 {_15548_}} phv_top {M7 {}}} $::env(LEVEL)]
+set reroute [dict get {phv_tile {M6 {_15548_ _08001_}} phv_top {M7 {}}} $::env(LEVEL)]
 lassign $reroute top_layer nets
 if {[llength $nets] > 0} {
   global_route -start_incremental
