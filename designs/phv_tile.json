@@ -41,7 +41,8 @@
       "+test=reset_during_access",
       "+test=async_reset",
       "+test=map_in_flight",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=selects"
     ]
   },
   "spec": "doc/spec.rst",

@@ -140,6 +140,10 @@ module phv_top_tb;
   bit       index_alternating = 1'b0;
   bit [15:0] index_pool [4];
   int       index_pool_size = 1;
+  bit       index_walk = 1'b0;
+  bit [15:0] walk_index [2];
+  bit [15:0] walk_previous [2];
+  int       walk_steps [2];
   bit       unchanged_after_reset = 1'b0;
   bit       expect_unchanged = 1'b0;
   int       unchanged_checked = 0;
@@ -279,9 +283,32 @@ module phv_top_tb;
     if (index_alternating)
       for (int i = 0; i < CONTAINERS; i++)
         data[32*i +: 16] = index_pool[(seq + i) % 2];
+    if (index_walk) begin
+      step_walk(thread, seq);
+      for (int i = 0; i < CONTAINERS; i++)
+        data[32*i +: 16] = walk_index[thread] ^ 16'((2 * i + thread + 1) * 16'h9E37);
+    end
     if (tag_mode)
       data[639:608] = {thread, seq[30:0]};
     return data;
+  endfunction
+
+  // Index walk. Successive PHVs of a thread differ in one index bit, taking
+  // each bit in turn, so an index bit that is stuck, or ORed in from a
+  // second container, makes two indices match. Every sixth PHV repeats the
+  // last index and every tenth goes back to the one before, for 01 and 10.
+  // Each container and thread adds its own constant, which keeps the steps.
+  function automatic void step_walk(bit thread, int seq);
+    bit [15:0] last = walk_index[thread];
+    if (seq % 6 == 5)
+      walk_index[thread] = last;
+    else if (seq % 10 == 7)
+      walk_index[thread] = walk_previous[thread];
+    else begin
+      walk_index[thread] = last ^ (16'd1 << (walk_steps[thread] % 16));
+      walk_steps[thread]++;
+    end
+    walk_previous[thread] = last;
   endfunction
 
   function automatic res_t action(int tile, opd_t operands, int tag);
@@ -393,8 +420,15 @@ module phv_top_tb;
       bus[k] = res_data[k*RES_BITS +: RES_BITS];
 
     // model
-    if (phase_cycle == cycle)
+    // The head leaves reset with tile 0, seven edges before the readies rise
+    // with tile 7, and its first slot is ingress. The slot it loads at the
+    // edge where the readies rise is therefore egress, and tile 0 shows it
+    // two cycles later.
+    if (phase_cycle == cycle) begin
+      if (opd_thread[0] != 1'b1)
+        fail("the first slot after the core reset was not ingress");
       model.set_phase(opd_thread[0]);
+    end
     if (flight_open && unwritten_fits && cycle - 4 >= flight_first && (flight_last < 0 || cycle - 4 <= flight_last)) begin
       candidates.push_back(model.copy());
       candidates[$].write_register(flight_address, flight_value);
@@ -917,6 +951,26 @@ module phv_top_tb;
     reg_accesses++;
   endtask
 
+  // Waits for a falling reg_clk edge at which a request raised on an idle
+  // port is captured 420 to 620 ps before a clk edge. That edge is then C1
+  // of the handshake table, clear of both setup windows, and the falling
+  // clk edge before it comes after R0.
+  task automatic wait_request_phase();
+    int period_ps = low_ps + high_ps;
+    int since_ps;
+    int gap_ps;
+
+    repeat (2)
+      @(negedge reg_clk);
+    forever begin
+      since_ps = $rtoi(($realtime - clk_rise_time) * 1000.0 + 0.5) + REG_HALF_PS;
+      gap_ps = period_ps - since_ps % period_ps;
+      if (gap_ps >= 420 && gap_ps <= 620)
+        break;
+      @(negedge reg_clk);
+    end
+  endtask
+
   // A map write during traffic, checked by check_flight
   task automatic write_in_flight(bit [15:0] address, bit [31:0] value);
     bit [31:0] read_data;
@@ -1055,56 +1109,27 @@ module phv_top_tb;
   // ---------------------------------------------------------------------
   // Map programming
 
+  // Column j of tile k takes container j + 2k + t in thread t, so every
+  // column select flips between the threads, and over the tiles each column
+  // meets 16 of the 20 containers. Container i takes result column i + k in
+  // thread (i + k) mod 2 and keeps its value in the other, so both threads use
+  // every result column and every container meets 8 of the 9. run_selects
+  // writes the selects that these leave out.
   task automatic program_virus_maps();
-    int order [CONTAINERS];
-    int split [CONTAINERS];
-    int columns [CONTAINERS];
-    int shift;
-    int column_shift;
-    int container;
+    int offset;
 
     for (int k = 0; k < NUM_TILES; k++) begin
-      permute(order, CONTAINERS);
-      permute(split, CONTAINERS);
-      permute(columns, NUM_RESULTS);
-      shift = $urandom_range(CONTAINERS - 1, 1);
-      column_shift = $urandom_range(NUM_RESULTS - 1, 1);
-
-      // every column selects a different container in each thread
-      for (int j = 0; j < NUM_COLUMNS; j++) begin
-        write_register(tile_address(k, 1'b0, j), order[j]);
-        write_register(tile_address(k, 1'b1, j), order[(j + shift) % CONTAINERS]);
+      for (int t = 0; t < 2; t++) begin
+        offset = 2 * k + t;
+        for (int j = 0; j < NUM_COLUMNS; j++)
+          write_register(tile_address(k, t, j), (j + offset) % CONTAINERS);
+        write_register(tile_address(k, t, 63), 32'h100 | ((NUM_COLUMNS + offset) % CONTAINERS));
       end
 
-      // Half the containers take a result in thread 0 and the other half in
-      // thread 1, so every merge select flips between slots. Each thread
-      // uses every result column.
-      for (int i = 0; i < CONTAINERS / 2; i++) begin
-        container = split[i];
-        write_register(tile_address(k, 1'b0, 32 + container), 32'h10 | columns[i % NUM_RESULTS]);
-        container = split[CONTAINERS / 2 + i];
-        write_register(tile_address(k, 1'b1, 32 + container),
-                       32'h10 | ((columns[i % NUM_RESULTS] + column_shift) % NUM_RESULTS));
-      end
-
-      write_register(tile_address(k, 1'b0, 63), 32'h100 | order[NUM_COLUMNS]);
-      write_register(tile_address(k, 1'b1, 63), 32'h100 | order[NUM_COLUMNS + 1]);
+      for (int i = 0; i < CONTAINERS; i++)
+        write_register(tile_address(k, (i + k) % 2, 32 + i), 32'h10 | ((i + k) % NUM_RESULTS));
     end
   endtask
-
-  // random order of 0 to size-1 in the first size entries
-  function automatic void permute(output int values [CONTAINERS], input int size);
-    int other;
-    int swap;
-    for (int i = 0; i < CONTAINERS; i++)
-      values[i] = i;
-    for (int i = size - 1; i > 0; i--) begin
-      other = $urandom_range(i);
-      swap = values[i];
-      values[i] = values[other];
-      values[other] = swap;
-    end
-  endfunction
 
   // Random maps that never write container 19, which carries the tag
   task automatic program_tagged_maps(int tile, bit thread, int writes);
@@ -1466,6 +1491,36 @@ module phv_top_tb;
       traffic_percent[1] = 70;
       cycles(30);
     end
+
+    // A port reset that falls between R0 and C1 resets the handshake flags at
+    // C3, the third clk edge, so the write is dropped before its issue. One
+    // that falls a clk cycle later resets them at C4, as the write is issued,
+    // and the write reaches its tile. Neither is acknowledged.
+    for (int late = 0; late < 2; late++) begin
+      target = tile_address(3 + late, 1'b1, 32 + 6);
+      old_value = model.read_register(target);
+      new_value = 32'h13 + late;
+      quiesce(1'b1);
+      wait_request_phase();
+      fork
+        reg_access(1'b1, target, new_value, read_data, done);
+        begin
+          @(posedge reg_clk);
+          if (late)
+            @(posedge clk);
+          reg_reset(4, 150, 1'b1);
+        end
+      join
+      if (done)
+        fail($sformatf("write to %h acknowledged across a port reset", target));
+      if (late)
+        read_expect(target, new_value, new_value, read_data);
+      else
+        read_expect(target, old_value, old_value, read_data);
+      model.write_register(target, read_data);
+      traffic_percent[1] = 70;
+      cycles(30);
+    end
     drain();
   endtask
 
@@ -1500,7 +1555,11 @@ module phv_top_tb;
         target = tile_address(offset % NUM_TILES, 1'b1, 32 + (offset + write) % CONTAINERS);
         old_value = 32'h10 | (offset % 7);
         new_value = 32'h18 | (offset % 5);
-        write_register(target, old_value);
+
+        // A write ends with the reset value or its own, so only a read needs
+        // an old value in the register.
+        if (!write)
+          write_register(target, old_value);
 
         ack_time = -1.0;
         raised = requests;
@@ -1529,6 +1588,41 @@ module phv_top_tb;
         model.write_register(target, read_data);
         cycles(10);
       end
+
+    // The done flag of a read is set at C21. A core reset whose edge E is C19
+    // finds the read unfinished, so it is sent again after the reset and
+    // returns the reset value. With E at C22 the read has finished and
+    // returns the value from before.
+    for (int late = 0; late < 2; late++) begin
+      target = tile_address(6 + late, 1'b1, 32 + 13);
+      old_value = 32'h14 | late;
+      write_register(target, old_value);
+      wait_request_phase();
+
+      ack_time = -1.0;
+      fork
+        reg_access(1'b0, target, 32'd0, read_data, done);
+        begin
+          @(posedge reg_clk);
+          @(posedge clk);
+          repeat (late ? 19 : 16)
+            @(posedge clk);
+          core_reset(30);
+        end
+      join
+      acknowledged = ack_time;
+      wait_synced();
+
+      if (late && read_data != old_value)
+        fail($sformatf("read finished before edge E gave %h, expected %h", read_data, old_value));
+      if (!late && read_data != 32'd0)
+        fail($sformatf("read unfinished at edge E gave %h, expected the reset value", read_data));
+      if (!late && acknowledged < core_rise_time)
+        fail("read unfinished at edge E was acknowledged during the core reset");
+      read_expect(target, 32'd0, 32'd0, read_data);
+      model.write_register(target, read_data);
+      cycles(10);
+    end
     drain();
   endtask
 
@@ -1655,6 +1749,68 @@ module phv_top_tb;
     drain();
   endtask
 
+  // The selects that program_virus_maps leaves out, for one thread. Each
+  // column meets its four missing containers in tiles 0 to 3, and every
+  // container takes its missing result column in one tile and another
+  // column in a second tile.
+  task automatic program_left_out(bit thread);
+    for (int k = thread; k < 4; k += 2)
+      for (int j = 0; j < NUM_COLUMNS; j++)
+        write_register(tile_address(k, thread, j), (j + 16 + k) % CONTAINERS);
+
+    for (int i = 0; i < CONTAINERS; i++)
+      if (i % 2 == thread)
+        write_register(tile_address(i % NUM_TILES, thread, 32 + i), 32'h10 | ((i + 8) % NUM_RESULTS));
+      else
+        write_register(tile_address((i + 3) % NUM_TILES, thread, 32 + i), 32'h10 | ((i + 4) % NUM_RESULTS));
+  endtask
+
+  // Every index source in every tile, ten rounds of even sources in thread 0
+  // and odd ones in thread 1 and one of sources from 20 up, under the index
+  // walk. The first round also writes the column and result selects that the
+  // workload leaves out. A core reset at the end must return every map word
+  // that was written to its reset value.
+  task automatic run_selects();
+    int sum_previous = 0;
+    int sum_earlier = 0;
+    int source;
+
+    index_walk = 1'b1;
+    start_reset();
+
+    // Maps are written with the pipeline empty, so no slot meets a write in flight
+    for (int round = 0; round < 11; round++) begin
+      for (int k = 0; k < NUM_TILES; k++)
+        for (int t = 0; t < 2; t++) begin
+          source = round < 10 ? (2 * round + 2 * k + t) % CONTAINERS : 20 + (2 * k + t) % 12;
+          write_register(tile_address(k, t, 63), 32'h100 | source);
+        end
+      if (round == 0) begin
+        program_left_out(1'b0);
+        program_left_out(1'b1);
+      end
+
+      traffic_percent[0] = 100;
+      traffic_percent[1] = 100;
+      cycles(round == 0 ? 300 : 100);
+      if (round < 10)
+        drain();
+    end
+
+    core_reset(12);
+    wait_synced();
+    cycles(300);
+    drain();
+
+    for (int k = 0; k < NUM_TILES; k++) begin
+      sum_previous += model.tiles[k].cover_previous + model.tiles[k].cover_both;
+      sum_earlier += model.tiles[k].cover_earlier + model.tiles[k].cover_idle_gap;
+    end
+    $display("index walk: %0d matches with the previous slot, %0d with the one before", sum_previous, sum_earlier);
+    if (sum_previous < 50 || sum_earlier < 50)
+      fail("the index walk gave too few matches");
+  endtask
+
   // ---------------------------------------------------------------------
 
   initial begin
@@ -1702,6 +1858,7 @@ module phv_top_tb;
       "async_reset": run_async_reset();
       "map_in_flight": run_map_in_flight();
       "both_resets": run_both_resets();
+      "selects": run_selects();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
