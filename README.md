@@ -58,16 +58,20 @@ Open, each a row in `signoff/pending` with its figure and cause:
   levels' drops (`ir_sum`: 4.91% on VDD and 4.59% on VSS at the worst alignments, against 2.4%).
 
 Found after the release by review draws of the sign-off's samples (`--seed 2` and `3`, same
-build; [Release 1.0](runs/release_1_0.rst), section "Review draws after the release"), not fixed:
+build; [Release 1.0](runs/release_1_0.rst), section "Review draws after the release"):
 
-- DRC: the top's draw with seed 2 fails `V0.M1.AUX.3` at one point of the tile's layout, in
+- DRC (not fixed): the top's draw with seed 2 fails `V0.M1.AUX.3` at one point of the tile's layout, in
   `u_tile_0` and `u_tile_1` (net `_08001_` jogs on M1 over a cell's V0). The tile's own sign-off
   marks the point but does not list it; every copy of the tile carries it. The fix (rerouting the
   net from M2 up in the ECO stage) cleared the marker in a scratch run of the tile; it changes
   both levels and needs a new release run, so main keeps the release's flow.
-- Mutants: the top's draw with seed 2 catches 25 of 30 (83.3%, under its 85% bar), and the tile's
-  with seed 3 catches 25 of 30 by its own bench alone. Most survivors are selects of one tile that
-  the bench's random maps leave unexercised. No test was added.
+- Mutants: the top's draw with seed 2 caught 25 of 30 (83.3%, under its 85% bar), and the tile's
+  with seed 3 25 of 30 by its own bench alone. Most survivors were selects of one tile that the
+  bench's random maps left unexercised. The bench now sets those selects in some tile (run
+  `+test=selects` and the workload's maps) and checks three reset outcomes exactly. The top's draw
+  with seed 2 then catches 27 of 30, the tile's with seed 3 29 of 30 by its own bench, and the
+  top's default draw 29 of 30 (see [Bench after the review draws](runs/bench_selects.rst)). The
+  release's sign-off used the earlier bench.
 
 Weaknesses, not rows: the top's worst hold in its own sign-off is +0.1 ps at FF, on `res_data`
 into `u_tile_1`, which flat timing reads at +1.2 ps; the top holds 17,076 hold buffers, most on
