@@ -817,8 +817,9 @@ handshake flags. For a register access that overlaps it:
 
    * - Access
      - Outcome
-   * - finished (done set) before edge E
-     - acknowledged normally, possibly while the core domain is in reset
+   * - finished (done set) at edge E+1 or earlier
+     - acknowledged normally, possibly while the core domain is in reset.
+       A read returns the value from before the reset.
    * - write already sent to the tile
      - not repeated, and the tile's reset leaves the register at its reset
        value. ``reg_ack`` rises once, 17 cycles after the issue as for any
