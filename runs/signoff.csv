@@ -21,16 +21,16 @@ phv_top,bench_egress_mpps,675.04
 phv_top,bench_ingress_mpps,675.04
 phv_top,bench_virus_end_ns,32085.3
 phv_top,bench_virus_start_ns,23044.7
-phv_top,cell_area_um2,4641.59
+phv_top,cell_area_um2,4881.62
 phv_top,core_area_um2,109881
 phv_top,die_area_um2,111889
 phv_top,excepted_endpoints,376
 phv_top,exceptions,10
-phv_top,hold_slack_ns,0.000133
+phv_top,hold_slack_ns,0.006704
 phv_top,max_delays_ns,1.4
 phv_top,period_ns,0.7407
-phv_top,power_mw,319.238
-phv_top,setup_slack_ns,0.030525
+phv_top,power_mw,319.841
+phv_top,setup_slack_ns,0.015
 phv_top,synth_cells,9795
 phv_top,timed_endpoints,59748
-phv_top,wire_length_um,538149
+phv_top,wire_length_um,544449
