@@ -119,20 +119,20 @@ Clocks
    * - ``clk``
      - 740.7 ps (1.35 GHz)
      - 10 ns
-     - 438.6 ps
-     - 48.4 ps over 65,785 registers
+     - 414.7 ps
+     - 48.5 ps over 65,785 registers
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
-     - 127.0 ps
-     - 2.6 ps over 89 registers
+     - 135.0 ps
+     - 3.0 ps over 89 registers
 
 The two clocks are asynchronous in both modes, and each has 22 ps of setup
 and 8 ps of hold uncertainty. Every crossing between them lies inside the
 register port and its reset synchronizers and is bounded at 1.4 ns there,
 so the chip needs no phase relation between them. The arrivals are the
 derated midpoints that the project's skew script (``make skew``) found on
-the outputs of tile sign-off run 7 and top sign-off run 8 (release 1.0). They are the
+the outputs of tile sign-off run 8 and top sign-off run 9 (release 1.0). They are the
 block's insertion delays, which the chip's clock tree balances against, and
 the hand-off constraints below hold them as numbers for each corner.
 
@@ -321,8 +321,8 @@ configuration uses the worst, ``u_tile_6``. The top is fed at points 2 um
 apart along its M9 straps inside the bump squares, and it counts each tile at the power of the
 tile's own sign-off run on the same GDS.
 
-The virus run draws 36.7 mW per tile (tile sign-off run 7) and 25.3 mW in
-the top's own cells (top sign-off run 8; 319.2 mW in all).
+The virus run draws 36.5 mW per tile (tile sign-off run 8) and 27.9 mW in
+the top's own cells (top sign-off run 9; 319.8 mW in all).
 
 .. list-table::
    :header-rows: 1
@@ -334,18 +334,18 @@ the top's own cells (top sign-off run 8; 319.2 mW in all).
      - Share
      - Run
    * - tile, fed as ``u_tile_6``
-     - 4.19% (26.4 mV)
-     - 3.12% (19.7 mV)
+     - 4.18% (26.3 mV)
+     - 3.11% (19.6 mV)
      - 1.8%
-     - tile sign-off run 7 (release 1.0), on the tile of commit ``d6572f0``
+     - tile sign-off run 8 (release 1.0), on the tile of commit ``84e70e4``
    * - top
      - 0.71%
      - 0.81%
      - 0.6%
-     - top sign-off run 8 (release 1.0), on the top of commit ``49cef10``
+     - top sign-off run 9 (release 1.0), on the top of commit ``84e70e4``
    * - sum
-     - 4.91%
-     - 3.93%
+     - 4.89%
+     - 3.91%
      - 2.4%
      - the two rows above
 
@@ -487,19 +487,20 @@ same either way, so the registers are timed as sign-off times them.
 ``make handoff-check`` loads the hand-off files in a fresh timer session for
 each mode and corner and compares the worst setup and hold slack with the
 sign-off report of the same layout, within 10 ps. On the release layouts
-(tile sign-off run 7, top sign-off run 8) every session passed, the top's
-worst setup at SS reading 25.7 ps against sign-off's 30.5 ps and its worst
-hold at FF 6.2 ps against 0.1 ps.
+(tile sign-off run 8, top sign-off run 9) every session passed, the top's
+worst setup at SS reading 12.3 ps against sign-off's 15.0 ps and its worst
+hold at FF 7.0 ps against 6.7 ps.
 
 
 Open items
 ==========
 
-The block is not signed off. In release 1.0 the tile's sign-off (run 7)
-passes every check but the static IR drop, on the tile of commit
-``d6572f0``. The top's sign-off (run 8), on the top of commit ``49cef10``
-built on that tile, passes 28 checks and is open on its IR drop and on the
-levels check.
+The block is not signed off. In release 1.0 the tile's sign-off (run 8)
+passes every check but the static IR drop. The top's sign-off (run 9),
+built on that tile, passes 27 checks and is open on its IR drop and on the
+levels check. It failed its record check because the rebuilt top's figures
+had moved, and those figures were then recorded again (see *Release 1.0* in
+the run records).
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +510,7 @@ levels check.
      - Figure
      - Cause
    * - tile IR drop
-     - 4.19% on VDD, 3.12% on VSS against 1.8%, on ``u_tile_6``
+     - 4.18% on VDD, 3.11% on VSS against 1.8%, on ``u_tile_6``
      - The worst cell sits at the east edge in the middle bump row, whose
        own VDD square lies at the tile's west edge, 80 um away. Current
        reaches it over the 0.504 um M5 risers from the south band's square,
@@ -517,12 +518,12 @@ levels check.
        crossbar.
    * - top IR drop
      - 0.71% on VDD, 0.81% on VSS against 0.6%
-     - The tiles' 294 mW come down from 24 bump squares of each rail. The
+     - The tiles' 292 mW come down from 24 bump squares of each rail. The
        worst point lies in ``u_tile_3`` at mid-height, 24 um from the
        nearest VDD square, where the current spreads over M9 and M8 of
        0.4 ohm a square, M8 at its densest pairs.
    * - IR sum
-     - 4.91% on VDD, 4.59% on VSS against 2.4%
+     - 4.89% on VDD, 4.57% on VSS against 2.4%
      - Each level misses its share.
    * - levels check of the top
      - open

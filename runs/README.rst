@@ -414,7 +414,7 @@ decided something is linked in the last column.
      - `Hold across the hierarchy <flat_hold.rst>`_
    * - SO7
      - tile
-     - sign-off, release 1.0 (make signoff, clean clone of 49cef10)
+     - sign-off, release of commit 49cef10 (make signoff, clean clone)
      - +38.7
      - 0
      - +1.0
@@ -424,11 +424,51 @@ decided something is linked in the last column.
      - `Release 1.0 <release_1_0.rst>`_
    * - SO8
      - top
-     - sign-off, release 1.0 (same run)
+     - sign-off, release of commit 49cef10 (same run)
      - +30.5
      - 0
      - +0.1
      -
      - 0
      - 4,669 (own cells)
+     - `Release 1.0 <release_1_0.rst>`_
+   * - R19
+     - tile
+     - ECO, final, ``_08001_`` routed again from M2 up (commit 6932f6b)
+     - +33.9
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,328
+     - `Release 1.0 <release_1_0.rst>`_
+   * - R20
+     - top
+     - ECO, final, on the tile of R19
+     - +19.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 82,578
+     - `Release 1.0 <release_1_0.rst>`_
+   * - SO8
+     - tile
+     - sign-off, release 1.0 (make signoff, clean clone of 84e70e4)
+     - +38.7
+     - 0
+     - +1.0
+     -
+     - 0
+     - 5,285 (57.0%)
+     - `Release 1.0 <release_1_0.rst>`_
+   * - SO9
+     - top
+     - sign-off, release 1.0 (same run); record failed, figures recorded again
+     - +15.0
+     - 0
+     - +6.7
+     -
+     - 0
+     - 4,882 (own cells)
      - `Release 1.0 <release_1_0.rst>`_

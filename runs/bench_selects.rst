@@ -1,8 +1,8 @@
 Bench after the review draws
 ============================
 
-The review draws of the mutants on release 1.0 (*Release 1.0*, section "Review draws after the
-release") left the top at 25 of 30 with seed 2, under its 85% bar, and the tile at 25 of 30 by
+The review draws of the mutants on the release of commit ``49cef10`` (*Release 1.0*, section
+"Review draws on that release") left the top at 25 of 30 with seed 2, under its 85% bar, and the tile at 25 of 30 by
 its own bench alone with seed 3. Most survivors were selects of one tile that the bench's random
 maps never set, and the rest were reset outcomes that the bench accepted either way.
 

@@ -2,8 +2,8 @@ Hand-off views timed afresh
 ===========================
 
 In the release run (``make signoff``, then ``make handoff`` and ``make handoff-check``, on a clean
-clone of commit ``49cef10``; see *Release 1.0*), ``make handoff`` built the hand-off of both levels
-from the layouts of tile sign-off run 7 and top sign-off run 8: GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF, and an SDC for each mode
+clone of commit ``84e70e4``; see *Release 1.0*), ``make handoff`` built the hand-off of both levels
+from the layouts of tile sign-off run 8 and top sign-off run 9: GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF, and an SDC for each mode
 and corner with the clock arrivals written as numbers. ``make handoff-check`` then loaded those
 files in a fresh timer session for each level, mode and corner, and compared the worst setup and
 hold slack with the sign-off report of the same layout, within 10 ps. Every session passed. The
@@ -34,31 +34,32 @@ The summary lines of the check::
     handoff_timing phv_tile: worst setup over 6 sessions 38.6 ps, sign-off 38.7 ps, -0.1 ps agrees
     handoff_timing phv_tile: worst hold over 6 sessions 1.1 ps, sign-off 1.0 ps, +0.1 ps agrees
     PASS handoff_timing phv_tile
-    handoff_timing phv_top func SS: worst setup 25.7 ps (tm_valid to u_head.skid_entry[3].slice[15].u_clock_gate.u_icg/ENA), sign-off 30.5 ps (tm_valid to u_head.skid_entry[3].slice[16].u_clock_gate.u_icg/ENA), -4.8 ps agrees
-    handoff_timing phv_top func SS: worst hold 11.8 ps (tm_phv[513] to u_head.skid_entry[2].slice[16].data[1]$_DFF_P_/D), sign-off 8.5 ps (tm_phv[513] to u_head.skid_entry[2].slice[16].data[1]$_DFF_P_/D), +3.4 ps agrees
+    handoff_timing phv_top func SS: worst setup 12.3 ps (par_phv[235] to u_head.skid_entry[0].slice[7].data[11]$_DFF_P_/D), sign-off 15.0 ps (par_phv[235] to u_head.skid_entry[0].slice[7].data[11]$_DFF_P_/D), -2.7 ps agrees
+    handoff_timing phv_top func SS: worst hold 22.4 ps (u_regport.forward[4].tile[2]$_DFF_P_/QN to u_regport.forward[3].wdata[15]$_DFF_P_/SI), sign-off 21.9 ps (u_regport.forward[4].tile[2]$_DFF_P_/QN to u_regport.forward[3].wdata[15]$_DFF_P_/SI), +0.5 ps agrees
     PASS handoff_timing phv_top func SS
-    handoff_timing phv_top func TT: worst setup 129.5 ps (tm_valid to u_head.skid_entry[3].slice[16].u_clock_gate.u_icg/ENA), sign-off 133.0 ps (tm_valid to u_head.skid_entry[3].slice[16].u_clock_gate.u_icg/ENA), -3.5 ps agrees
-    handoff_timing phv_top func TT: worst hold 11.5 ps (tm_phv[620] to u_head.skid_entry[2].slice[19].data[12]$_DFF_P_/D), sign-off 9.0 ps (res_data[513] to u_tile_1/res_data[225]), +2.5 ps agrees
+    handoff_timing phv_top func TT: worst setup 124.7 ps (par_phv[235] to u_head.skid_entry[0].slice[7].data[11]$_DFF_P_/D), sign-off 126.4 ps (par_phv[235] to u_head.skid_entry[0].slice[7].data[11]$_DFF_P_/D), -1.7 ps agrees
+    handoff_timing phv_top func TT: worst hold 12.5 ps (u_regport.forward[4].tile[2]$_DFF_P_/QN to u_regport.forward[3].wdata[15]$_DFF_P_/SI), sign-off 12.2 ps (u_regport.forward[4].tile[2]$_DFF_P_/QN to u_regport.forward[3].wdata[15]$_DFF_P_/SI), +0.3 ps agrees
     PASS handoff_timing phv_top func TT
-    handoff_timing phv_top func FF: worst setup 186.5 ps (tm_valid to u_head.skid_entry[3].slice[19].u_clock_gate.u_icg/ENA), sign-off 185.3 ps (tm_valid to u_head.skid_entry[3].slice[19].u_clock_gate.u_icg/ENA), +1.2 ps agrees
-    handoff_timing phv_top func FF: worst hold 6.2 ps (u_head.skid_entry[0].slice[14].data[10]$_DFF_P_/QN to u_head.skid_entry[3].slice[15].data[16]$_DFF_P_/SI), sign-off 0.1 ps (res_data[570] to u_tile_1/res_data[282]), +6.0 ps agrees
+    handoff_timing phv_top func FF: worst setup 182.6 ps (tm_valid to u_head.skid_entry[3].slice[19].u_clock_gate.u_icg/ENA), sign-off 183.3 ps (tm_valid to u_head.skid_entry[3].slice[19].u_clock_gate.u_icg/ENA), -0.7 ps agrees
+    handoff_timing phv_top func FF: worst hold 7.0 ps (u_regport.forward[4].tile[2]$_DFF_P_/QN to u_regport.forward[3].wdata[15]$_DFF_P_/SI), sign-off 6.7 ps (u_head.skid_entry[0].slice[10].data[13]$_DFF_P_/QN to u_head.skid_entry[1].slice[10].data[6]$_DFF_P_/SI), +0.3 ps agrees
     PASS handoff_timing phv_top func FF
-    handoff_timing phv_top shift SS: worst setup 921.2 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), sign-off 920.0 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), +1.2 ps agrees
-    handoff_timing phv_top shift SS: worst hold 11.8 ps (tm_phv[513] to u_head.skid_entry[2].slice[16].data[1]$_DFF_P_/D), sign-off 8.5 ps (tm_phv[513] to u_head.skid_entry[2].slice[16].data[1]$_DFF_P_/D), +3.4 ps agrees
+    handoff_timing phv_top shift SS: worst setup 956.1 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), sign-off 951.6 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), +4.4 ps agrees
+    handoff_timing phv_top shift SS: worst hold 22.4 ps (u_regport.forward[4].tile[2]$_DFF_P_/QN to u_regport.forward[3].wdata[15]$_DFF_P_/SI), sign-off 21.9 ps (u_regport.forward[4].tile[2]$_DFF_P_/QN to u_regport.forward[3].wdata[15]$_DFF_P_/SI), +0.5 ps agrees
     PASS handoff_timing phv_top shift SS
-    handoff_timing phv_top shift TT: worst setup 1044.9 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), sign-off 1043.6 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), +1.3 ps agrees
-    handoff_timing phv_top shift TT: worst hold 11.5 ps (tm_phv[620] to u_head.skid_entry[2].slice[19].data[12]$_DFF_P_/D), sign-off 9.0 ps (res_data[513] to u_tile_1/res_data[225]), +2.5 ps agrees
+    handoff_timing phv_top shift TT: worst setup 1065.6 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), sign-off 1060.5 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), +5.1 ps agrees
+    handoff_timing phv_top shift TT: worst hold 12.5 ps (u_regport.forward[4].tile[2]$_DFF_P_/QN to u_regport.forward[3].wdata[15]$_DFF_P_/SI), sign-off 12.2 ps (u_regport.forward[4].tile[2]$_DFF_P_/QN to u_regport.forward[3].wdata[15]$_DFF_P_/SI), +0.3 ps agrees
     PASS handoff_timing phv_top shift TT
-    handoff_timing phv_top shift FF: worst setup 1118.0 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), sign-off 1112.8 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), +5.2 ps agrees
-    handoff_timing phv_top shift FF: worst hold 6.2 ps (u_head.skid_entry[0].slice[14].data[10]$_DFF_P_/QN to u_head.skid_entry[3].slice[15].data[16]$_DFF_P_/SI), sign-off 0.1 ps (res_data[570] to u_tile_1/res_data[282]), +6.0 ps agrees
+    handoff_timing phv_top shift FF: worst setup 1128.0 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), sign-off 1122.8 ps (rst_n to u_core_reset_sync.second$_DFF_PN0_/RESETN), +5.2 ps agrees
+    handoff_timing phv_top shift FF: worst hold 7.0 ps (u_regport.forward[4].tile[2]$_DFF_P_/QN to u_regport.forward[3].wdata[15]$_DFF_P_/SI), sign-off 6.7 ps (u_head.skid_entry[0].slice[10].data[13]$_DFF_P_/QN to u_head.skid_entry[1].slice[10].data[6]$_DFF_P_/SI), +0.3 ps agrees
     PASS handoff_timing phv_top shift FF
-    handoff_timing phv_top: worst setup over 6 sessions 25.7 ps, sign-off 30.5 ps, -4.8 ps agrees
-    handoff_timing phv_top: worst hold over 6 sessions 6.2 ps, sign-off 0.1 ps, +6.0 ps agrees
+    handoff_timing phv_top: worst setup over 6 sessions 12.3 ps, sign-off 15.0 ps, -2.7 ps agrees
+    handoff_timing phv_top: worst hold over 6 sessions 7.0 ps, sign-off 6.7 ps, +0.3 ps agrees
     PASS handoff_timing phv_top
 
-The top's worst hold reads 6.0 ps better in the hand-off views than in sign-off (6.2 ps against
-0.1 ps), within the 10 ps the check allows: sign-off's worst path, ``res_data[570]`` into
-``u_tile_1``, is not the worst in the hand-off session, whose SPEF comes from the other
-extraction. The check compares worst slacks, not paths.
+The top's worst setup reads 2.7 ps lower in the hand-off views than in sign-off (12.3 ps against
+15.0 ps) on the same path, ``par_phv[235]`` into the head's skid, and its worst hold 0.3 ps
+higher (7.0 ps against 6.7 ps), on another path: the hand-off SPEF comes from the other
+extraction, and the check compares worst slacks, not paths. In the release of commit ``49cef10``
+the top's hold differed by 6.0 ps (6.2 ps against 0.1 ps).
 
 Not run: any timing of the top's own Liberty view in a chip-level session.

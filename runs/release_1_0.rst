@@ -1,15 +1,27 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``49cef10``, tagged ``v1.0``. It was signed off by one ``make signoff`` on
-a clean clone of that commit, in a new build folder under the build cache, empty at the start,
-at 8 threads for the layout, on this machine with nothing else running. ``make handoff`` and
-``make handoff-check`` followed in the same folder. The commits after ``49cef10`` change the
-records, the README, the documents and the committed pictures, and drop from ``signoff/pending``
-the row ``flat_timing``, which this run passed (a listed row that passes changes no verdict).
+Release 1.0 is commit ``e62983a``, tagged ``v1.0``. Its layouts and sign-off come from one
+``make signoff`` on a clean clone of commit ``84e70e4``, in a new build folder under the build
+cache, empty at the start, at 8 threads for the layout. ``make handoff`` and ``make
+handoff-check`` followed in the same folder. ``e62983a`` differs from ``84e70e4`` only in
+``runs/signoff.csv``, where the top's figures were recorded again from this run (see *The top's
+record* below), and in one boundary of the interface document. Neither is read by the flow, so
+the layouts are those of the run. The commits after ``e62983a`` change the records, the README,
+the documents and the committed pictures.
+
+The tag stood on ``49cef10`` before. Review draws on that release found a DRC marker in every
+copy of the tile and a draw of mutants under its bar (see *Release of commit 49cef10* below).
+The ECO stage now routes the tile's net ``_08001_`` again from M2 up (commit ``6932f6b``), and
+the bench sets every tile's selects and checks three more reset outcomes (commit ``6c8286e``,
+see *Bench after the review draws*), so the release was run again.
 
 The run
 -------
+
+The machine was shared for most of the run: a review DRC of the same layouts, a CI run on a
+clean clone and runs of the mutants check held it at a load of 15 to 27 on 15 cores, so the
+times below are longer than on a quiet machine.
 
 .. list-table::
    :header-rows: 1
@@ -19,91 +31,135 @@ The run
      - Time (UTC)
      - Result
    * - tile, RTL to GDS
-     - 10:27 to 10:34
-     - no router marker; DEF and GDS bit-identical to the tile of every release run since commit
-       ``d6572f0``
-   * - tile sign-off (run 7), beside the top's layout
-     - 10:34 to 11:01
-     - SIGNOFF OPEN, 27 passed, open ``ir`` (4.19% VDD, 3.12% VSS on ``u_tile_6``); setup
-       +38.7 ps, hold +1.0 ps; mutants 30 of 30 and 20 of 20 (29 of 30 "by the design's own bench
-       alone, which is what binds at a release", the 30th caught by the tile's added bench);
-       ``record`` passed (19 of 19 figures)
+     - 16:21 to 16:28
+     - no router marker; setup +33.85 ps, hold +3.53 ps after the ECO stage (flow); DEF and GDS
+       bit-identical to the tile built for commit ``6932f6b``
+   * - tile sign-off (run 8), beside the top's layout
+     - 16:28 to 17:00
+     - SIGNOFF OPEN, 27 passed, open ``ir`` (4.18% VDD, 3.11% VSS on ``u_tile_6``); setup
+       +38.7 ps, hold +1.0 ps; power 36.50 mW; mutants 30 of 30 and 20 of 20 (29 of 30 by the
+       design's own bench alone); ``record`` passed (19 of 19 figures); the bench's twelve runs
+       took 50 s in all under the load
    * - top, synthesis to GDS
-     - 10:34 to 10:55
-     - no router marker; setup +15.2 ps, hold +6.2 ps after the ECO stage (flow); 17,076 hold
-       buffers; the DEF is bit-identical to the top built for commit ``377b473``
-   * - top sign-off (run 8)
-     - 11:01 to 11:56
-     - SIGNOFF OPEN, 28 passed, open ``ir`` (0.71% VDD, 0.81% VSS) and ``levels``; the timing
-       audit passed (``sdc``, ``clocks``, ``constrained``, ``exceptions``, 55 minutes);
-       ``record`` passed (20 of 20 figures); setup +30.5 ps (SS), hold +0.1 ps (FF); clock slew
-       40.9 ps at TT; mutants 30 of 30 and 20 of 20
+     - 16:28 to about 16:50
+     - no router marker; setup +19.4 ps, hold +6.2 ps after the ECO stage (flow); 41,346 placed
+       cells, 17,547 of them hold buffers; DEF bit-identical to the top built for commit
+       ``6932f6b``
+   * - top sign-off (run 9)
+     - 17:00 to 18:10
+     - SIGNOFF FAIL on ``record`` alone, 27 passed, open ``ir`` (0.71% VDD, 0.81% VSS) and
+       ``levels``; the timing audit passed (``sdc``, ``clocks``, ``constrained``,
+       ``exceptions``); DRC and LVS passed; setup +15.0 ps (SS), hold +6.7 ps (FF); clock slew
+       34.9 ps at TT; port registers within 22.4 ps of the mean; power 319.84 mW; mutants 29 of
+       30 and 20 of 20
    * - the tile's IR at the eight bump alignments, beside the top's sign-off
-     - 11:01 to 11:58
-     - 2.57% to 4.19% on VDD and 2.52% to 3.77% on VSS, worst ``u_tile_6`` on VDD and
-       ``u_tile_1`` on VSS, the same as the release runs before
+     - 17:00 to about 18:00
+     - 2.54% to 4.18% on VDD and 2.51% to 3.76% on VSS, worst ``u_tile_6`` on VDD and
+       ``u_tile_1`` on VSS
    * - the project's scripts, three at a time
-     - 11:58 to 12:14
-     - flat timing passes in both modes at both corners: func SS +32.9 / +9.5 ps, FF +186.3 /
-       +1.2 ps; shift SS +927.7 / +21.5 ps, FF +1115.8 / +1.0 ps (setup / hold); skew 18.0 ps
-       in a tile, 48.4 ps across the hierarchy, port registers within 17.4 ps of the mean;
-       SLVT 0% at both levels; ``ir_sum`` fails as listed (4.91% VDD on ``u_tile_6``, 4.59%
-       VSS on ``u_tile_1``); IR maps drawn
+     - 18:10 to 18:39
+     - flat timing passes in both modes at both corners: func SS +13.4 / +21.9 ps, FF +183.4 /
+       +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps (setup / hold); skew 18.0 ps in
+       a tile, 48.5 ps across the hierarchy, port registers within 27.0 ps of the mean; SLVT 0%
+       at both levels; ``ir_sum`` fails as listed (4.89% VDD on ``u_tile_6``, 4.57% VSS on
+       ``u_tile_1``); IR maps drawn
    * - scan shift and the four-state reset check, both levels
-     - 12:14 to 12:15
+     - 18:39 to 18:40
      - pass: 20 tile chains (381 flops at most), 175 top chains (65,868 scan flops in all)
    * - ``make handoff``
-     - 12:15 to 12:16
+     - 18:40 to 18:43
      - GDS, LEF, netlists, Liberty, SPEF and SDC of both levels
    * - ``make handoff-check``
-     - 12:16 to 12:22
-     - every level, mode and corner within 10 ps of sign-off; top setup 25.7 ps against 30.5 ps,
-       hold 6.2 ps against 0.1 ps (see *Hand-off views timed afresh*)
+     - 18:43 to 18:53
+     - every level, mode and corner within 10 ps of sign-off; top setup 12.3 ps against 15.0 ps,
+       hold 7.0 ps against 6.7 ps (see *Hand-off views timed afresh*)
 
-``make signoff`` took 107 minutes and exited with status 2: ``ir_sum`` fails, as its row in
-``signoff/pending`` says, and the target fails at the end when a step fails. The report excerpts
-are ``runs/excerpts/phv_tile_signoff_7.txt``, ``phv_top_signoff_8.txt``, ``flat_timing.txt`` and
-``skew.txt``. ``make pictures`` was run on the same build afterwards; the top's picture and its
-two IR maps are from this run, the tile's pictures and maps came out identical.
+``make signoff`` took 139 minutes and exited with status 2: ``ir_sum`` fails as its row in
+``signoff/pending`` says, and the top's record failed. The report excerpts are
+``runs/excerpts/phv_tile_signoff_8.txt``, ``phv_top_signoff_9.txt``, ``flat_timing.txt`` and
+``skew.txt``. The tile's DEF and GDS, and the top's DEF, are bit-identical to those of a build
+of commit ``6932f6b`` made earlier in the session in another folder, so the review draw below
+stands for this build too.
+
+The top's record
+----------------
+
+The top was built again because its tile changed, and its figures moved from those recorded at
+``49cef10``. Two moved past the record's bounds::
+
+    FAIL  record       18 of 20 items passed, 0 s
+            fail cell_area_um2: 4881.6, recorded as 4641.6 (within 92.8)
+            fail setup_slack_ns: 0.015, recorded as 0.030525 (within 0.0148)
+
+The worst setup path of the top is now a head input, ``par_phv[235]`` into
+``u_head.skid_entry[0].slice[7].data[11]``, where run 8 had ``tm_valid`` into a skid slice's
+clock gate. The top holds 471 more hold buffers (17,547) and about 1,740 more cells in all; hold
+improved from +0.1 ps to +6.7 ps at FF. We wrote the moved figures with ``signoff run
+signoff/phv_top.toml --only placement,size,routing,power,slack --record`` on the release build
+(commit ``e62983a``), and ran the same checks with ``record`` and without ``--record``:
+``record`` passed 10 of 10 items, with placement, size, routing, power and slack passing
+again. The whole top sign-off was not run again at ``e62983a``; every other check of run 9
+stands as it was.
 
 Compared with the README
 ------------------------
 
-Before this run the README gave the figures of the runs at commit ``75c331e``. The tile's came
-out the same. The top's were compared one by one and the README now gives this run's:
+Before this run the README gave the figures of the release of ``49cef10``. The tile's came out the
+same but for the power (36.50 mW from 36.74 mW, with the bench's new workload maps) and the IR
+drop (4.18% and 3.11% from 4.19% and 3.12%). The top's moved as follows, and the README now
+gives this run's:
 
-- setup +30.5 ps, from +26.8 ps; hold +0.1 ps as before, now on ``res_data`` into ``u_tile_1``
-  rather than on the head's inputs, which read +3.8 ps and more;
-- flat timing: every mode and corner passes (shift FF hold +1.0 ps, from -0.3 ps), so the row
-  ``flat_timing`` left ``signoff/pending``;
-- skew across the hierarchy 48.4 ps, from 46.1 ps; port registers 17.4 ps from the mean, from
-  19.4 ps; the top's clock slew 40.9 ps, from 43.3 ps; 17,076 hold buffers, from 16,650;
-- the top's IR, the IR sum and the power (319.24 mW) within rounding of the figures before;
-- the tile's mutants: 30 of 30, where the README had given 29 of 30 for its sign-off and 30 of 30
-  only for a later run of the check alone;
-- the top's sign-off now passes 28 checks: ``record`` passes, where run 7 had written the figures
-  and not compared them.
+- setup +15.0 ps, from +30.5 ps; hold +6.7 ps, from +0.1 ps;
+- flat timing: func SS setup +13.4 ps, from +32.9 ps; FF hold +6.2 ps in func and +6.8 ps in
+  shift, from +1.2 ps and +1.0 ps;
+- skew across the hierarchy 48.5 ps, from 48.4 ps; port registers 27.0 ps from the mean in flat
+  timing, from 17.4 ps, and 22.4 ps by the top's sign-off, from 16.6 ps; the top's clock slew
+  34.9 ps, from 40.9 ps;
+- 41,346 placed cells with 17,547 hold buffers, from 39,607 and 17,076;
+- power 319.84 mW, from 319.24 mW; the top's IR 0.71% and 0.81% as before; the IR sum 4.89% on
+  VDD and 4.57% on VSS, from 4.91% and 4.59%;
+- mutants at the top 29 of 30, from 30 of 30 (see *Bench after the review draws*).
 
 Verdicts
 --------
 
-Tile: SIGNOFF OPEN on ``ir`` (run 7). Top: SIGNOFF OPEN on ``ir`` and ``levels`` (run 8), where
-``levels`` follows from the tile's open IR. The project's checks that miss are the IR sum only.
-Release 1.0 is therefore not signed off: its open rows are the IR drop at both levels, the
-``levels`` check and the IR sum, each listed in ``signoff/pending`` with its figure and cause.
-The review draws below found more: a DRC marker in the tile that fails the top's DRC where a draw
-covers it, and a draw of mutants that the top's bench misses below its bar.
+Tile: SIGNOFF OPEN on ``ir`` (run 8). Top: SIGNOFF FAIL on ``record`` with ``ir`` and ``levels``
+open (run 9); with the figures recorded again, the checks that failed or are open are the IR
+drop and ``levels``, which follows from the tile's open IR. The project's checks that miss are
+the IR sum only. Release 1.0 is therefore not signed off: its open rows are the IR drop at both
+levels, the ``levels`` check and the IR sum, each listed in ``signoff/pending`` with its figure and
+cause.
 
 What was not run
 ----------------
 
-CI ran on a clean clone of ``9eb8029`` (the release with its records), with an empty HOME: 24 of
-24 in 22.5 minutes, beside two review DRC runs. A chip-level timing
-session with the top's own Liberty view was not run. The DRC deck samples windows (36 of 108 at
-the tile, 237 of 1,185 at the top), as each sign-off's notes say.
+The top's whole sign-off was not run again after its figures were recorded. CI (``.ci/run`` with
+an empty HOME) passed 24 of 24 in 1,584 s on a clean clone of commit ``af17034``, which holds the
+ECO change but not the bench's new run. A chip-level timing session with the top's own Liberty
+view was not run. The DRC deck samples windows (36 of 108 at the tile, 237 of 1,185 at the top).
 
-Review draws after the release
-------------------------------
+Review draws
+------------
+
+The top's DRC with ``--seed 2``, which failed ``V0.M1.AUX.3`` on the release of ``49cef10``, was
+run on the layouts of this release (the build of ``6932f6b``, bit-identical) and passed:
+3 of 3 items, 237 windows, no judged marker (``runs/excerpts/review_draws.txt``). The mutant
+draws with seeds 2 and 3 of the new bench are in *Bench after the review draws*: the top catches
+27 of 30 with seed 2 (from 25) and 29 of 30 with seed 3, the tile 30 of 30 with both.
+
+Release of commit 49cef10
+-------------------------
+
+The tag stood on ``49cef10`` from the previous session. Its ``make signoff`` on a clean clone took
+107 minutes on a quiet machine: tile sign-off run 7 SIGNOFF OPEN on ``ir`` (4.19% VDD, 3.12%
+VSS), top sign-off run 8 SIGNOFF OPEN on ``ir`` (0.71%, 0.81%) and ``levels`` with 28 checks
+passed (setup +30.5 ps, hold +0.1 ps), flat timing passed in both modes at both corners (worst
+hold +1.0 ps in shift at FF), ``ir_sum`` failed as listed (4.91% VDD, 4.59% VSS), and every
+hand-off session agreed with sign-off within 10 ps. Its excerpts are
+``runs/excerpts/phv_tile_signoff_7.txt`` and ``phv_top_signoff_8.txt``.
+
+Review draws on that release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off samples DRC windows and mutants by a seed. After the release run, other draws were
 made on the same build with ``signoff run ... --only drc`` or ``--only mutants`` and ``--seed 2``
@@ -143,26 +199,20 @@ of marker for which the ECO stage already reroutes net ``_15548_`` from M2 up). 
 release sign-off drew a window holding that point and its deck marked it, but the tile's
 sign-off did not list it; the top's judges the rule, so every copy of the tile carries it into a
 top that fails DRC wherever a draw falls on it. Of the tile's 108 windows, the two tile draws
-covered 72 and found this one point. The fix is to reroute ``_08001_`` from M2 up in the ECO stage. It was tried in a scratch clone
-(not committed): the ECO stage run again on the release tile's routed database with
+covered 72 and found this one point. The fix was to reroute ``_08001_`` from M2 up in the ECO stage. It was tried first in a scratch clone: the ECO stage run again on the release tile's routed database with
 ``_08001_`` added to the tile's reroute list ended with no router marker and the same slack
 (setup +33.85 ps, hold +3.53 ps in the flow), and the tile's DRC with the default draw, whose
-windows hold the point, then marked no ``V0.M1.AUX.3`` anywhere. It changes the tile and so the
-top, and needs a new release run, which did not fit in this session; main keeps the release's
-flow.
+windows hold the point, then marked no ``V0.M1.AUX.3`` anywhere. It changed the tile and so the
+top, and led to the release run above.
 
 The surviving mutants: at the top, a crossbar select (``u_tile_3``, operand 16), two
 dependency-index bits (``u_tile_3``, ``u_tile_7``), a merge select (``u_tile_1``), the register
 port's retry on ``core_ready`` alone, the head's ``out_thread`` reset value (control), the
 handshake reset synchronizer's second stage never reset, and the register port's ``issued`` stuck
 at 1 (control); in the tile, merge, crossbar and dependency-check selects and the thread maps'
-clock-gate enable in reset (control). By the places the check names, most are select logic of one
-tile that the bench's random maps leave unexercised in that tile. The bench programs maps a few times per test, at random,
-which covers each tile's selects only in part; a sweep of every select in every tile takes many
-register writes, 71 core cycles each (bench run reset_during_access), and was not written. By reading the RTL (not run), the retry on
-``core_ready`` alone changes an access only when the core reset falls in the access's last cycle;
-the bench accepts both outcomes there, as the interface document allows either. No test was added in this session: each survivor
-is open work for the bench.
+clock-gate enable in reset (control). Most were select logic of one tile that the bench's random
+maps left unexercised in that tile. *Bench after the review draws* gives the tests that were
+added for them and the survivors that remain.
 
 Earlier release runs
 --------------------
