@@ -17,37 +17,43 @@ result pins in the south, and the payload's two stages lie in the south-west. Th
 
 ## Status
 
-**Release 1.0 is not signed off.** Release 1.0 is commit `49cef10`, tagged `v1.0`, and every
+**Release 1.0 is not signed off.** Release 1.0 is commit `e62983a`, tagged `v1.0`, and every
 figure below comes from its release run ([Release 1.0](runs/release_1_0.rst)): one `make signoff`
-on a clean clone of that commit in an empty build folder (107 minutes), then `make handoff` and
-`make handoff-check` in the same folder. The commits after it change the records, the documents
-and the committed pictures, and drop from `signoff/pending` the flat-timing row, which that run
-passed. The RTL is frozen at commit `5329a8f`.
+on a clean clone of commit `84e70e4` in an empty build folder (139 minutes on a shared machine),
+then `make handoff` and `make handoff-check` in the same folder. `e62983a` adds to `84e70e4` the
+top's figures recorded again from that run and one boundary in the interface document, which
+the flow does not read. The commits after it change the records, the documents and the committed
+pictures. The RTL is frozen at commit `5329a8f`.
 
 Closed:
 
 - Both levels are built at full size from RTL through routing, an ECO stage and GDS, with no
   router marker, and every timing target holds in each level's own sign-off (table below).
-- The tile's sign-off (run 7) passes every check but the static IR drop, DRC, the mutants
+- The tile's sign-off (run 8) passes every check but the static IR drop, DRC, the mutants
   (30 of 30, 20 of 20) and the die-area goal among them: SIGNOFF OPEN on `ir` alone.
-- The top's sign-off (run 8) passes 28 checks, its timing audit (clocks, constraints,
-  exceptions), DRC, LVS, slack in both modes and corners, the mutants (30 of 30, 20 of 20) and
-  the record of its figures among them: SIGNOFF OPEN on `ir` and `levels`.
+- The top's sign-off (run 9) passes 27 checks, its timing audit (clocks, constraints,
+  exceptions), DRC, LVS, slack in both modes and corners and the mutants (29 of 30, 20 of 20)
+  among them. It failed `record`, because the rebuilt top's cell area and setup slack had moved
+  past the figures recorded at the previous release; with those recorded again, a run of the
+  recorded checks passes `record`, and the top is open on `ir` and `levels`.
 - The project's own checks in the same run: flat timing in both modes at both corners (worst
-  hold +1.0 ps in the shift mode and +1.2 ps in func, at FF), skew, SLVT share, scan shift
-  through all 175 chains, the four-state reset check and the hand-off views timed afresh
-  (`make handoff-check`: every level, mode and corner within 10 ps of sign-off; see
-  [Hand-off](runs/handoff.rst)).
-- The bench tests every outcome that the interface document gives where requests meet.
+  setup +13.4 ps in func at SS, worst hold +6.2 ps in func and +6.8 ps in shift at FF), skew,
+  SLVT share, scan shift through all 175 chains, the four-state reset check and the hand-off
+  views timed afresh (`make handoff-check`; see [Hand-off](runs/handoff.rst)).
+- The bench tests every outcome that the interface document gives where requests meet, and
+  sets every tile's selects in some tile (run `+test=selects`).
+- The DRC marker that a review draw found in every copy of the previous release's tile
+  (`V0.M1.AUX.3` on net `_08001_`) is gone: the ECO stage routes that net again from M2 up, and
+  the top's DRC with `--seed 2` passes on this release's layouts.
 
-CI (`.ci/run`, which runs `make ci`) passed at the last landing (commit `9602023`) in 1,265 s
-(21 minutes), on a clean checkout with an empty HOME. On a clean clone of commit `9eb8029` (the
-release and its records), `.ci/run` with an empty HOME passed 24 of 24 in 22.5 minutes, with two
-DRC runs of the release layouts beside it on the same machine.
+CI (`.ci/run`, which runs `make ci`) passed at the last landing in 1,134 s on a clean checkout
+with an empty HOME. On a clean clone of commit `af17034` (the ECO change, before the bench's new
+run), `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 1,584 s on a
+loaded machine.
 
 Open, each a row in `signoff/pending` with its figure and cause:
 
-- The tile's static IR drop: 4.19% on VDD and 3.12% on VSS on `u_tile_6`, the worst of the eight
+- The tile's static IR drop: 4.18% on VDD and 3.11% on VSS on `u_tile_6`, the worst of the eight
   bump alignments (2.5% to 3.8% on the others), against its 1.8% share. Two approaches were made,
   uniform straps in three widths and pitches (best 6.06%) and M6 trunks under the bump rows (the
   layout); wider M5 risers no longer routed. See [Tile grid](runs/tile_grid.rst).
@@ -55,52 +61,42 @@ Open, each a row in `signoff/pending` with its figure and cause:
   against its 0.6% share, worst inside `u_tile_3` between two bump squares, after M9 was run over
   the whole die (from 1.05% and 1.02%). See [M9 over the whole top](runs/top_grid.rst).
 - The top's `levels` check, which needs a tile sign-off that passes, and the sum of the two
-  levels' drops (`ir_sum`: 4.91% on VDD and 4.59% on VSS at the worst alignments, against 2.4%).
+  levels' drops (`ir_sum`: 4.89% on VDD and 4.57% on VSS at the worst alignments, against 2.4%).
 
-Found after the release by review draws of the sign-off's samples (`--seed 2` and `3`, same
-build; [Release 1.0](runs/release_1_0.rst), section "Review draws after the release"):
+Mutant draws with other seeds ([Bench after the review draws](runs/bench_selects.rst)): the top
+catches 27 of 30 with seed 2 and 29 of 30 with seed 3, the tile 30 of 30 with both. The
+survivors left are selects that the bench sets in other tiles only (a full sweep of every tile
+needs about 3,500 more register writes), two that change nothing at the ports, and the register
+port's `issued` held at 1.
 
-- DRC (not fixed): the top's draw with seed 2 fails `V0.M1.AUX.3` at one point of the tile's layout, in
-  `u_tile_0` and `u_tile_1` (net `_08001_` jogs on M1 over a cell's V0). The tile's own sign-off
-  marks the point but does not list it; every copy of the tile carries it. The fix (rerouting the
-  net from M2 up in the ECO stage) cleared the marker in a scratch run of the tile; it changes
-  both levels and needs a new release run, so main keeps the release's flow.
-- Mutants: the top's draw with seed 2 caught 25 of 30 (83.3%, under its 85% bar), and the tile's
-  with seed 3 25 of 30 by its own bench alone. Most survivors were selects of one tile that the
-  bench's random maps left unexercised. The bench now sets those selects in some tile (run
-  `+test=selects` and the workload's maps) and checks three reset outcomes exactly. The top's draw
-  with seed 2 then catches 27 of 30, the tile's with seed 3 29 of 30 by its own bench, and the
-  top's default draw 29 of 30 (see [Bench after the review draws](runs/bench_selects.rst)). The
-  release's sign-off used the earlier bench.
-
-Weaknesses, not rows: the top's worst hold in its own sign-off is +0.1 ps at FF, on `res_data`
-into `u_tile_1`, which flat timing reads at +1.2 ps; the top holds 17,076 hold buffers, most on
-paths between tiles; the DRC deck samples windows (36 of 108 at the tile, 237 of 1,185 at the
-top).
+Weaknesses, not rows: the top holds 17,547 hold buffers, most on paths between tiles; the
+bench's twelve runs took 50 s in all on the loaded machine of the release run, against the 40 s
+that sign-off asks for (about 34 s on a quiet one); the DRC deck samples windows (36 of 108 at
+the tile, 237 of 1,185 at the top).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress | bench `+test=workload` (tile run 7) |
-| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (both modes) | tile sign-off run 7 |
-| Hold at FF, tile | slack >= 0 | +1.0 ps | tile sign-off run 7 |
-| Setup and hold, top | slack >= 0 | +30.5 ps, +0.1 ps (42 of 42 items) | top sign-off run 8 |
-| Flat timing across the hierarchy | slack >= 0 | func SS +32.9 / +9.5 ps, FF +186.3 / +1.2 ps; shift SS +927.7 / +21.5 ps, FF +1115.8 / +1.0 ps | `make flat-timing`, release run |
+| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress | bench `+test=workload` (tile run 8) |
+| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (both modes) | tile sign-off run 8 |
+| Hold at FF, tile | slack >= 0 | +1.0 ps | tile sign-off run 8 |
+| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps (42 of 42 items) | top sign-off run 9 |
+| Flat timing across the hierarchy | slack >= 0 | func SS +13.4 / +21.9 ps, FF +183.4 / +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps | `make flat-timing`, release run |
 | Skew within a tile | 60 ps | 18.0 ps (16.4 ps derated midpoints) | `make skew`, release run |
-| Skew across the hierarchy | 120 ps | 48.4 ps over 65,785 registers | `make skew`, release run |
-| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 17.4 ps flat; 16.6 ps by the top's sign-off | sign-off runs 7 and 8, `make skew` |
-| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 40.9 ps top | sign-off runs 7 and 8 |
-| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | tile sign-off run 7 |
-| Tile die area (goal) | 9,900 um2 | 9,699 um2 | tile sign-off run 7 |
-| Top die area (goal) | 114,000 um2 | 111,889 um2 | top sign-off run 8 |
-| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | tile sign-off run 7 |
-| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (39,607 placed, 17,076 of them hold buffers) | top sign-off run 8, placed cells counted in its DEF |
+| Skew across the hierarchy | 120 ps | 48.5 ps over 65,785 registers | `make skew`, release run |
+| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat; 22.4 ps by the top's sign-off | sign-off runs 8 and 9, `make skew` |
+| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top | sign-off runs 8 and 9 |
+| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | tile sign-off run 8 |
+| Tile die area (goal) | 9,900 um2 | 9,699 um2 | tile sign-off run 8 |
+| Top die area (goal) | 114,000 um2 | 111,889 um2 | top sign-off run 9 |
+| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | tile sign-off run 8 |
+| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | top sign-off run 9, placed cells counted in its DEF |
 | SLVT share per level | 28% | 0% at both levels | `make slvt`, release run |
-| Static IR drop, tile share | 1.8% at virus power | 4.19% VDD, 3.12% VSS on `u_tile_6`, 36.7 mW (open) | tile sign-off run 7, `make ir-copies` |
-| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS, tiles at 36.7 mW each, 319.2 mW in all (open) | top sign-off run 8 |
+| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6`, 36.5 mW (open) | tile sign-off run 8, `make ir-copies` |
+| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS, tiles at 36.5 mW each, 319.8 mW in all (open) | top sign-off run 9 |
 | Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift | `make check-scan`, release run |
 | Channels between tiles | 10 um | 6.13 um | floorplan check |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off runs 7 and 8 |
-| Mutants | 85% and 70% | 30/30 and 20/20 at both levels (tile: 29/30 "by the design's own bench alone") | sign-off runs 7 and 8 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off runs 8 and 9 |
+| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 "by the design's own bench alone"), 29/30 and 20/20 at the top | sign-off runs 8 and 9 |
 
 The tile's drop at each of the eight alignments is in [Tile grid](runs/tile_grid.rst). Per-rail
 IR maps of the virus run: [tile VDD](doc/images/ir_phv_tile_VDD.png),
