@@ -99,12 +99,14 @@ Coverage stays at 100% of lines (197) and branches (54) at the top. The twelve r
 229,386 cycles against 211,519 for the eleven before (+8%). The sign-off's bench check with
 ``-j 4`` timed them at 34.2 and 43.2 s in all, against 39.9 and 43.2 s for the earlier bench,
 while other jobs held the machine at a load of 26 to 33. At such a load the 40 s that the
-sign-off asks for is not met by either bench.
+sign-off asks for is not met by either bench. The release run of commit ``84e70e4`` timed the
+twelve runs at 50 s, also on a shared machine.
 
 What was not checked
 --------------------
 
 The RTL acknowledges a read normally when its done flag is set at edge E or E+1, where the
-interface document asks for one set before E. The new check leaves E at C20 and C21 out, and
-the sweep of core resets over an access still accepts either value there. The selects of one tile are still set only in part, since full cover at the top needs
+interface document asked for one set before E. The document now gives edge E+1 as the boundary
+(commit ``babbd09``), but the bench was not changed with it: the new check leaves E at C20 and
+C21 out, and the sweep of core resets over an access still accepts either value there. The selects of one tile are still set only in part, since full cover at the top needs
 about 3,500 more writes.

@@ -41,7 +41,8 @@ Closed:
   SLVT share, scan shift through all 175 chains, the four-state reset check and the hand-off
   views timed afresh (`make handoff-check`; see [Hand-off](runs/handoff.rst)).
 - The bench tests every outcome that the interface document gives where requests meet, and
-  sets every tile's selects in some tile (run `+test=selects`).
+  sets each select of the tile in at least one of the eight copies (run `+test=selects` and
+  the workload's maps).
 - The DRC marker that a review draw found in every copy of the previous release's tile
   (`V0.M1.AUX.3` on net `_08001_`) is gone: the ECO stage routes that net again from M2 up, and
   the top's DRC with `--seed 2` passes on this release's layouts.
