@@ -133,9 +133,9 @@ cause.
 What was not run
 ----------------
 
-The top's whole sign-off was not run again after its figures were recorded. CI (``.ci/run`` with
-an empty HOME) passed 24 of 24 in 1,584 s on a clean clone of commit ``af17034``, which holds the
-ECO change but not the bench's new run. A chip-level timing session with the top's own Liberty
+The top's whole sign-off was not run again after its figures were recorded, so ``make signoff``
+has not run at ``e62983a`` itself. CI (``.ci/run`` with an empty HOME) passed 24 of 24 in 1,573 s
+on a clean clone of commit ``76f9043`` (the release with its records). A chip-level timing session with the top's own Liberty
 view was not run. The DRC deck samples windows (36 of 108 at the tile, 237 of 1,185 at the top).
 
 Review draws

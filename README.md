@@ -48,9 +48,9 @@ Closed:
   the top's DRC with `--seed 2` passes on this release's layouts.
 
 CI (`.ci/run`, which runs `make ci`) passed at the last landing in 1,134 s on a clean checkout
-with an empty HOME. On a clean clone of commit `af17034` (the ECO change, before the bench's new
-run), `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 1,584 s on a
-loaded machine.
+with an empty HOME. On a clean clone of commit `76f9043` (the release with its records and the
+bench's new run), `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in
+1,573 s (26 minutes); the commits after it change documents only.
 
 Open, each a row in `signoff/pending` with its figure and cause:
 
