@@ -81,3 +81,16 @@ What was not run
 The drop of the wider risers and of the lower density was not measured. The 1.8% share is not
 met. The row stays in ``signoff/pending`` with the figure above and its cause, the tile keeps its
 outline (57.5% utilization after the smaller hold repair) and M1 to M6.
+
+Feed model
+----------
+
+The tile is fed at the bump positions above it, as the requirements state, so its run carries
+each bump's current sideways over the tile's own M5 and M6 to cells up to 80 um away. In the
+chip that current also has the top's M7, which crosses every M6 strap of the tile every 2.16 um
+and is joined to it there, and the top's own run already counts the path from the bumps down to
+those crossings. The IR sum therefore counts the sideways spread twice, once in each level. A
+first-order hand estimate (not a run) of the tile fed at those crossings, with the kit's sheet
+resistances and 1 to 3 times the tile's mean current density, gives 0.13% to 1.0%, against the
+4.18% measured with the bump feed. We did not change the feed, since it is the requirement's,
+and no run of the tile fed at the M7 crossings was made.
