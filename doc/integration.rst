@@ -132,7 +132,7 @@ and 8 ps of hold uncertainty. Every crossing between them lies inside the
 register port and its reset synchronizers and is bounded at 1.4 ns there,
 so the chip needs no phase relation between them. The arrivals are the
 derated midpoints that the project's skew script (``make skew``) found on
-the outputs of tile sign-off run 8 and top sign-off run 9 (release 1.0). They are the
+the outputs of tile sign-off run 9 and top sign-off run 10 (release 1.0). They are the
 block's insertion delays, which the chip's clock tree balances against, and
 the hand-off constraints below hold them as numbers for each corner.
 
@@ -321,8 +321,8 @@ configuration uses the worst, ``u_tile_6``. The top is fed at points 2 um
 apart along its M9 straps inside the bump squares, and it counts each tile at the power of the
 tile's own sign-off run on the same GDS.
 
-The virus run draws 36.5 mW per tile (tile sign-off run 8) and 27.9 mW in
-the top's own cells (top sign-off run 9; 319.8 mW in all).
+The virus run draws 36.5 mW per tile (tile sign-off run 9) and 27.9 mW in
+the top's own cells (top sign-off run 10; 319.8 mW in all).
 
 .. list-table::
    :header-rows: 1
@@ -337,12 +337,12 @@ the top's own cells (top sign-off run 9; 319.8 mW in all).
      - 4.18% (26.3 mV)
      - 3.11% (19.6 mV)
      - 1.8%
-     - tile sign-off run 8 (release 1.0), on the tile of commit ``84e70e4``
+     - tile sign-off run 9 (release 1.0), on the tile of commit ``e62983a``
    * - top
      - 0.71%
      - 0.81%
      - 0.6%
-     - top sign-off run 9 (release 1.0), on the top of commit ``84e70e4``
+     - top sign-off run 10 (release 1.0), on the top of commit ``e62983a``
    * - sum
      - 4.89%
      - 3.91%
@@ -487,7 +487,7 @@ same either way, so the registers are timed as sign-off times them.
 ``make handoff-check`` loads the hand-off files in a fresh timer session for
 each mode and corner and compares the worst setup and hold slack with the
 sign-off report of the same layout, within 10 ps. On the release layouts
-(tile sign-off run 8, top sign-off run 9) every session passed, the top's
+(tile sign-off run 9, top sign-off run 10) every session passed, the top's
 worst setup at SS reading 12.3 ps against sign-off's 15.0 ps and its worst
 hold at FF 7.0 ps against 6.7 ps.
 
@@ -495,12 +495,10 @@ hold at FF 7.0 ps against 6.7 ps.
 Open items
 ==========
 
-The block is not signed off. In release 1.0 the tile's sign-off (run 8)
-passes every check but the static IR drop. The top's sign-off (run 9),
-built on that tile, passes 27 checks and is open on its IR drop and on the
-levels check. It failed its record check because the rebuilt top's figures
-had moved, and those figures were then recorded again (see *Release 1.0* in
-the run records).
+The block is not signed off. In release 1.0 the tile's sign-off (run 9)
+passes every check but the static IR drop. The top's sign-off (run 10),
+built on that tile, passes 28 checks and is open on its IR drop and on the
+levels check (see *Release 1.0* in the run records).
 
 .. list-table::
    :header-rows: 1

@@ -472,3 +472,24 @@ decided something is linked in the last column.
      - 0
      - 4,882 (own cells)
      - `Release 1.0 <release_1_0.rst>`_
+   * - SO9
+     - tile
+     - sign-off, release 1.0 (make signoff, clean clone of e62983a, the tag); layouts
+       bit-identical to SO8's
+     - +38.7
+     - 0
+     - +1.0
+     -
+     - 0
+     - 5,285 (57.0%)
+     - `Release 1.0 <release_1_0.rst>`_
+   * - SO10
+     - top
+     - sign-off, release 1.0 (same run); record passed
+     - +15.0
+     - 0
+     - +6.7
+     -
+     - 0
+     - 4,882 (own cells)
+     - `Release 1.0 <release_1_0.rst>`_

@@ -100,7 +100,8 @@ Coverage stays at 100% of lines (197) and branches (54) at the top. The twelve r
 ``-j 4`` timed them at 34.2 and 43.2 s in all, against 39.9 and 43.2 s for the earlier bench,
 while other jobs held the machine at a load of 26 to 33. At such a load the 40 s that the
 sign-off asks for is not met by either bench. The release run of commit ``84e70e4`` timed the
-twelve runs at 50 s, also on a shared machine.
+twelve runs at 50 s, also on a shared machine, and the release run at the tag (commit ``e62983a``)
+at 51 s for the tile's check and 55 s for the top's, beside the other steps of ``make signoff``.
 
 What was not checked
 --------------------

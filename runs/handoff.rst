@@ -2,8 +2,8 @@ Hand-off views timed afresh
 ===========================
 
 In the release run (``make signoff``, then ``make handoff`` and ``make handoff-check``, on a clean
-clone of commit ``84e70e4``; see *Release 1.0*), ``make handoff`` built the hand-off of both levels
-from the layouts of tile sign-off run 8 and top sign-off run 9: GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF, and an SDC for each mode
+clone of commit ``e62983a``, the tag; see *Release 1.0*), ``make handoff`` built the hand-off of both
+levels from the layouts of tile sign-off run 9 and top sign-off run 10: GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF, and an SDC for each mode
 and corner with the clock arrivals written as numbers. ``make handoff-check`` then loaded those
 files in a fresh timer session for each level, mode and corner, and compared the worst setup and
 hold slack with the sign-off report of the same layout, within 10 ps. Every session passed. The

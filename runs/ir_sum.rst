@@ -2,8 +2,9 @@ IR drop over the eight bump alignments
 ======================================
 
 Output of ``make ir-sum`` in the release run (see *Release 1.0*): ``make signoff`` on a clean
-clone of commit ``84e70e4``, with the tile's run of each alignment from ``make ir-copies`` and the
-top's sign-off run 9 of the same run. The command exits with a failure, since every alignment is over the limit; the row
+clone of commit ``e62983a``, the tag, with the tile's run of each alignment from ``make ir-copies``
+and the top's sign-off run 10 of the same run. The release run of commit ``84e70e4``, on the same
+layouts, printed the same lines. The command exits with a failure, since every alignment is over the limit; the row
 ``ir_sum`` in ``signoff/pending`` lists it.
 
 ::

@@ -1,23 +1,108 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``e62983a``, tagged ``v1.0``. Its layouts and sign-off come from one
-``make signoff`` on a clean clone of commit ``84e70e4``, in a new build folder under the build
-cache, empty at the start, at 8 threads for the layout. ``make handoff`` and ``make
-handoff-check`` followed in the same folder. ``e62983a`` differs from ``84e70e4`` only in
-``runs/signoff.csv``, where the top's figures were recorded again from this run (see *The top's
-record* below), and in one boundary of the interface document. Neither is read by the flow, so
-the layouts are those of the run. The commits after ``e62983a`` change the records, the README,
-the documents and the committed pictures.
+Release 1.0 is commit ``e62983a``, tagged ``v1.0``. ``make signoff`` ran on a clean clone of
+``e62983a`` itself, in a new build folder under the build cache, empty at the start, at 8 threads
+for the layout, from 19:49 to 21:59 UTC (131 minutes). ``make handoff`` and ``make
+handoff-check`` followed in the same folder. Every verdict and figure of that run matched what the
+README gave before it (the figures of the release run of commit ``84e70e4``, below), and every
+layout is bit-identical to that run's: the tile's DEF, GDS and netlist and the top's DEF, GDS and
+netlist compare equal byte for byte, and ``make ir-maps`` drew the four committed IR maps again
+byte for byte. The commits after ``e62983a`` change the records, the README, the documents and
+the committed pictures.
 
 The tag stood on ``49cef10`` before. Review draws on that release found a DRC marker in every
 copy of the tile and a draw of mutants under its bar (see *Release of commit 49cef10* below).
 The ECO stage now routes the tile's net ``_08001_`` again from M2 up (commit ``6932f6b``), and
 the bench sets every tile's selects and checks three more reset outcomes (commit ``6c8286e``,
-see *Bench after the review draws*), so the release was run again.
+see *Bench after the review draws*), so the release was run again: first on ``84e70e4``, where
+the top's figure record failed, and then, with those figures recorded again, on the tag.
 
-The run
--------
+The run at the tag
+------------------
+
+The machine ran nothing else but review draws of DRC, which started after ``make handoff-check``
+had ended. The load came from ``make signoff``'s own steps, which run side by side (16 to 27 on
+15 cores while the tile's sign-off, the top's layout and later the top's sign-off and the IR
+alignments overlapped).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Step
+     - Time (UTC)
+     - Result
+   * - tile, RTL to GDS
+     - 19:49 to 19:57
+     - DEF, GDS and netlist bit-identical to the run of ``84e70e4``
+   * - tile sign-off (run 9), beside the top's layout
+     - 19:57 to 20:28
+     - SIGNOFF OPEN, 27 passed, open ``ir`` (4.18% VDD, 3.11% VSS on ``u_tile_6``); setup
+       +38.7 ps, hold +1.0 ps; power 36.50 mW; mutants 30 of 30 and 20 of 20 (29 of 30 by the
+       design's own bench alone); ``record`` passed (19 of 19 items); the bench's twelve runs
+       took 51 s in all
+   * - top, synthesis to GDS
+     - 19:57 to 20:17
+     - DEF, GDS and netlist bit-identical to the run of ``84e70e4``: 41,346 placed cells, 17,547
+       of them hold buffers
+   * - top sign-off (run 10)
+     - 20:17 to 21:31
+     - SIGNOFF OPEN, 28 passed, open ``ir`` (0.71% VDD, 0.81% VSS) and ``levels``; ``record``
+       passed (20 of 20 items) with the figures recorded at ``e62983a``; the timing audit passed
+       (``sdc``, ``clocks``, ``constrained``, ``exceptions``); DRC and LVS passed; setup +15.0 ps
+       (SS), hold +6.7 ps (FF); power 319.84 mW; mutants 29 of 30 and 20 of 20; the bench's
+       runs took 55 s in all
+   * - the tile's IR at the eight bump alignments, beside the top's sign-off
+     - 20:17 to 21:35
+     - 2.54% to 4.18% on VDD and 2.51% to 3.76% on VSS, worst ``u_tile_6`` on VDD and
+       ``u_tile_1`` on VSS, as before
+   * - the project's scripts, three at a time
+     - 21:35 to 21:59
+     - flat timing passes in both modes at both corners: func SS +13.4 / +21.9 ps, FF +183.4 /
+       +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps (setup / hold); skew 18.0 ps in
+       a tile, 48.5 ps across the hierarchy, port registers within 27.0 ps of the mean; SLVT 0%
+       at both levels; ``ir_sum`` fails as listed (4.89% VDD on ``u_tile_6``, 4.57% VSS on
+       ``u_tile_1``); IR maps drawn
+   * - scan shift and the four-state reset check, both levels
+     - 21:59
+     - pass: 20 tile chains (381 flops at most), 175 top chains (65,868 scan flops in all)
+   * - ``make handoff``
+     - 21:59 to 22:03
+     - GDS, LEF, netlists, Liberty, SPEF and SDC of both levels
+   * - ``make handoff-check``
+     - 22:03 to 22:12
+     - every level, mode and corner within 10 ps of sign-off; tile setup 38.6 ps against 38.7 ps,
+       hold 1.1 ps against 1.0 ps; top setup 12.3 ps against 15.0 ps, hold 7.0 ps against 6.7 ps
+
+``make signoff`` exited with status 2, and only because ``ir_sum`` fails as its row in
+``signoff/pending`` says. The report excerpts are ``runs/excerpts/phv_tile_signoff_9.txt`` and
+``phv_top_signoff_10.txt``; ``flat_timing.txt`` and ``skew.txt`` hold lines that this run printed
+word for word, as the run of ``84e70e4`` did.
+
+Against the README
+~~~~~~~~~~~~~~~~~~
+
+Each figure of the README's table and status was compared with this run's output: the verdicts
+(tile OPEN on ``ir``; top OPEN on ``ir`` and ``levels``), slack at both levels, flat timing,
+skew, clock slew, port registers, utilization, die areas, cell counts, SLVT share, IR at both
+levels and at each alignment, the IR sum, scan, coverage and mutants. All agree. Two things
+differ from the run of ``84e70e4``: the top's ``record`` now passes, which was the reason for the
+run, and the bench's runs took 51 s (tile) and 55 s (top) against 50 s there; the top's sign-off
+printed its bench time this time only. Both are over the 40 s at which sign-off notes that
+gatesim and mutants run slow, as the README lists among the weaknesses.
+
+Verdicts at the tag
+~~~~~~~~~~~~~~~~~~~
+
+Tile: SIGNOFF OPEN on ``ir`` (run 9). Top: SIGNOFF OPEN on ``ir`` and ``levels`` (run 10), with
+``levels`` open because the tile's own sign-off is open. The project's checks that miss are the
+IR sum only. Release 1.0 is therefore not signed off: its open rows are the IR drop at both
+levels, the ``levels`` check and the IR sum, each listed in ``signoff/pending`` with its figure and
+cause.
+
+Release run of commit 84e70e4
+-----------------------------
 
 The machine was shared for most of the run: a review DRC of the same layouts, a CI run on a
 clean clone and runs of the mutants check held it at a load of 15 to 27 on 15 cores, so the
@@ -82,7 +167,7 @@ of commit ``6932f6b`` made earlier in the session in another folder, so the revi
 stands for this build too.
 
 The top's record
-----------------
+~~~~~~~~~~~~~~~~
 
 The top was built again because its tile changed, and its figures moved from those recorded at
 ``49cef10``. Two moved past the record's bounds::
@@ -94,15 +179,15 @@ The top was built again because its tile changed, and its figures moved from tho
 The worst setup path of the top is now a head input, ``par_phv[235]`` into
 ``u_head.skid_entry[0].slice[7].data[11]``, where run 8 had ``tm_valid`` into a skid slice's
 clock gate. The top holds 471 more hold buffers (17,547) and about 1,740 more cells in all; hold
-improved from +0.1 ps to +6.7 ps at FF. We wrote the moved figures with ``signoff run
+improved from +0.1 ps to +6.7 ps at FF. The moved figures were written with ``signoff run
 signoff/phv_top.toml --only placement,size,routing,power,slack --record`` on the release build
 (commit ``e62983a``), and ran the same checks with ``record`` and without ``--record``:
 ``record`` passed 10 of 10 items, with placement, size, routing, power and slack passing
-again. The whole top sign-off was not run again at ``e62983a``; every other check of run 9
-stands as it was.
+again. The whole top sign-off then ran at ``e62983a`` in the run at the tag (run 10), where ``record``
+passed 20 of 20 items.
 
-Compared with the README
-------------------------
+Compared with the README of that time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before this run the README gave the figures of the release of ``49cef10``. The tile's came out the
 same but for the power (36.50 mW from 36.74 mW, with the bench's new workload maps) and the IR
@@ -120,23 +205,21 @@ gives this run's:
   VDD and 4.57% on VSS, from 4.91% and 4.59%;
 - mutants at the top 29 of 30, from 30 of 30 (see *Bench after the review draws*).
 
-Verdicts
---------
+Verdicts of that run
+~~~~~~~~~~~~~~~~~~~~
 
 Tile: SIGNOFF OPEN on ``ir`` (run 8). Top: SIGNOFF FAIL on ``record`` with ``ir`` and ``levels``
-open (run 9); with the figures recorded again, the checks that failed or are open are the IR
-drop and ``levels``, which follows from the tile's open IR. The project's checks that miss are
-the IR sum only. Release 1.0 is therefore not signed off: its open rows are the IR drop at both
-levels, the ``levels`` check and the IR sum, each listed in ``signoff/pending`` with its figure and
-cause.
+open (run 9); with the figures recorded again, the checks that failed or are open were the IR
+drop and ``levels``, which follows from the tile's open IR, as the run at the tag then showed.
 
 What was not run
 ----------------
 
-The top's whole sign-off was not run again after its figures were recorded, so ``make signoff``
-has not run at ``e62983a`` itself. CI (``.ci/run`` with an empty HOME) passed 24 of 24 in 1,573 s
-on a clean clone of commit ``76f9043`` (the release with its records). A chip-level timing session with the top's own Liberty
-view was not run. The DRC deck samples windows (36 of 108 at the tile, 237 of 1,185 at the top).
+A chip-level timing session with the top's own Liberty view was not run. The DRC deck samples
+windows (36 of 108 at the tile, 237 of 1,185 at the top); the draws with other seeds are below.
+The ``--release`` bars were not run, since items are open. CI (``.ci/run`` with an empty HOME)
+passed 24 of 24 in 1,573 s on a clean clone of commit ``76f9043`` (the release with its records),
+and passed at the last landing (commit ``1303671``) in 1,545 s.
 
 Review draws
 ------------

@@ -52,7 +52,8 @@ The release run of commit ``49cef10`` ran all eight again with ``make ir-copies`
 which differs from T2 in one net, and read the same figures to the hundredth of a percent. The
 release run of commit ``84e70e4`` (see *Release 1.0*), on a tile with one more net rerouted and
 with the bench's new workload maps (36.50 mW), read 0.01 to 0.05 points less on every copy
-(4.18% on VDD for ``u_tile_6``, 3.76% on VSS for ``u_tile_1``).
+(4.18% on VDD for ``u_tile_6``, 3.76% on VSS for ``u_tile_1``). The release run at the tag,
+commit ``e62983a``, on the same layouts, read the same figures.
 
 ``u_tile_6`` is the worst alignment and stays the copy in the tile's configuration. On it the
 drop fell from 6.06% to 4.19% on VDD and from 5.49% to 3.12% on VSS. The worst cell is at the

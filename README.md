@@ -19,23 +19,22 @@ result pins in the south, and the payload's two stages lie in the south-west. Th
 
 **Release 1.0 is not signed off.** Release 1.0 is commit `e62983a`, tagged `v1.0`, and every
 figure below comes from its release run ([Release 1.0](runs/release_1_0.rst)): one `make signoff`
-on a clean clone of commit `84e70e4` in an empty build folder (139 minutes on a shared machine),
-then `make handoff` and `make handoff-check` in the same folder. `e62983a` adds to `84e70e4` the
-top's figures recorded again from that run and one boundary in the interface document, which
-the flow does not read. The commits after it change the records, the documents and the committed
-pictures. The RTL is frozen at commit `5329a8f`.
+on a clean clone of `e62983a` in an empty build folder (131 minutes; tile sign-off run 9, top
+sign-off run 10), then `make handoff` and `make handoff-check` in the same folder. Its verdicts
+and figures match those of the earlier release run on commit `84e70e4` (tile run 8, top run 9),
+whose layouts are bit-identical, except that the top's figure record, written again from that
+run at `e62983a`, now passes. The commits after `e62983a` change the records, the documents and
+the committed pictures. The RTL is frozen at commit `5329a8f`.
 
 Closed:
 
 - Both levels are built at full size from RTL through routing, an ECO stage and GDS, with no
   router marker, and every timing target holds in each level's own sign-off (table below).
-- The tile's sign-off (run 8) passes every check but the static IR drop, DRC, the mutants
+- The tile's sign-off (run 9) passes every check but the static IR drop, DRC, the mutants
   (30 of 30, 20 of 20) and the die-area goal among them: SIGNOFF OPEN on `ir` alone.
-- The top's sign-off (run 9) passes 27 checks, its timing audit (clocks, constraints,
-  exceptions), DRC, LVS, slack in both modes and corners and the mutants (29 of 30, 20 of 20)
-  among them. It failed `record`, because the rebuilt top's cell area and setup slack had moved
-  past the figures recorded at the previous release; with those recorded again, a run of the
-  recorded checks passes `record`, and the top is open on `ir` and `levels`.
+- The top's sign-off (run 10) passes 28 checks, its timing audit (clocks, constraints,
+  exceptions), DRC, LVS, slack in both modes and corners, the mutants (29 of 30, 20 of 20) and
+  its figure record among them: SIGNOFF OPEN on `ir` and `levels`.
 - The project's own checks in the same run: flat timing in both modes at both corners (worst
   setup +13.4 ps in func at SS, worst hold +6.2 ps in func and +6.8 ps in shift at FF), skew,
   SLVT share, scan shift through all 175 chains, the four-state reset check and the hand-off
@@ -47,10 +46,10 @@ Closed:
   (`V0.M1.AUX.3` on net `_08001_`) is gone: the ECO stage routes that net again from M2 up, and
   the top's DRC with `--seed 2` passes on this release's layouts.
 
-CI (`.ci/run`, which runs `make ci`) passed at the last landing in 1,134 s on a clean checkout
-with an empty HOME. On a clean clone of commit `76f9043` (the release with its records and the
-bench's new run), `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in
-1,573 s (26 minutes); the commits after it change documents only.
+CI (`.ci/run`, which runs `make ci`) passed at the last landing (commit `1303671`) in 1,545 s on a
+clean checkout with an empty HOME. On a clean clone of commit `76f9043` (the release with its
+records and the bench's new run), `.ci/run` with an empty HOME and only the system's paths passed
+24 of 24 in 1,573 s (26 minutes); the commits after it change documents only.
 
 Open, each a row in `signoff/pending` with its figure and cause:
 
@@ -71,33 +70,34 @@ needs about 3,500 more register writes), two that change nothing at the ports, a
 port's `issued` held at 1.
 
 Weaknesses, not rows: the top holds 17,547 hold buffers, most on paths between tiles; the
-bench's twelve runs took 50 s in all on the loaded machine of the release run, against the 40 s
-that sign-off asks for (about 34 s on a quiet one); the DRC deck samples windows (36 of 108 at
+bench's twelve runs took 51 s in all (55 s at the top) in the release run, where `make signoff`
+runs steps side by side, against the 40 s over which sign-off notes that gatesim and mutants run
+slow (about 34 s on a quiet machine); the DRC deck samples windows (36 of 108 at
 the tile, 237 of 1,185 at the top).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress | bench `+test=workload` (tile run 8) |
-| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (both modes) | tile sign-off run 8 |
-| Hold at FF, tile | slack >= 0 | +1.0 ps | tile sign-off run 8 |
-| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps (42 of 42 items) | top sign-off run 9 |
+| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress | bench `+test=workload` (tile run 9) |
+| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (both modes) | tile sign-off run 9 |
+| Hold at FF, tile | slack >= 0 | +1.0 ps | tile sign-off run 9 |
+| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps (42 of 42 items) | top sign-off run 10 |
 | Flat timing across the hierarchy | slack >= 0 | func SS +13.4 / +21.9 ps, FF +183.4 / +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps | `make flat-timing`, release run |
 | Skew within a tile | 60 ps | 18.0 ps (16.4 ps derated midpoints) | `make skew`, release run |
 | Skew across the hierarchy | 120 ps | 48.5 ps over 65,785 registers | `make skew`, release run |
-| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat; 22.4 ps by the top's sign-off | sign-off runs 8 and 9, `make skew` |
-| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top | sign-off runs 8 and 9 |
-| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | tile sign-off run 8 |
-| Tile die area (goal) | 9,900 um2 | 9,699 um2 | tile sign-off run 8 |
-| Top die area (goal) | 114,000 um2 | 111,889 um2 | top sign-off run 9 |
-| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | tile sign-off run 8 |
-| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | top sign-off run 9, placed cells counted in its DEF |
+| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat; 22.4 ps by the top's sign-off | sign-off runs 9 and 10, `make skew` |
+| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top | sign-off runs 9 and 10 |
+| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | tile sign-off run 9 |
+| Tile die area (goal) | 9,900 um2 | 9,699 um2 | tile sign-off run 9 |
+| Top die area (goal) | 114,000 um2 | 111,889 um2 | top sign-off run 10 |
+| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | tile sign-off run 9 |
+| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | top sign-off run 10, placed cells counted in its DEF |
 | SLVT share per level | 28% | 0% at both levels | `make slvt`, release run |
-| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6`, 36.5 mW (open) | tile sign-off run 8, `make ir-copies` |
-| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS, tiles at 36.5 mW each, 319.8 mW in all (open) | top sign-off run 9 |
+| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6`, 36.5 mW (open) | tile sign-off run 9, `make ir-copies` |
+| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS, tiles at 36.5 mW each, 319.8 mW in all (open) | top sign-off run 10 |
 | Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift | `make check-scan`, release run |
 | Channels between tiles | 10 um | 6.13 um | floorplan check |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off runs 8 and 9 |
-| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 "by the design's own bench alone"), 29/30 and 20/20 at the top | sign-off runs 8 and 9 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off runs 9 and 10 |
+| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 "by the design's own bench alone"), 29/30 and 20/20 at the top | sign-off runs 9 and 10 |
 
 The tile's drop at each of the eight alignments is in [Tile grid](runs/tile_grid.rst). Per-rail
 IR maps of the virus run: [tile VDD](doc/images/ir_phv_tile_VDD.png),
