@@ -230,6 +230,13 @@ run on the layouts of this release (the build of ``6932f6b``, bit-identical) and
 draws with seeds 2 and 3 of the new bench are in *Bench after the review draws*: the top catches
 27 of 30 with seed 2 (from 25) and 29 of 30 with seed 3, the tile 30 of 30 with both.
 
+On the build of the run at the tag, three more DRC draws ran after ``make handoff-check``, side
+by side: the tile with ``--seed 3`` and ``--seed 4`` (36 windows of 108 each) and the top with
+``--seed 3`` (237 windows of 1,185). All three passed with no judged marker
+(``runs/excerpts/review_draws.txt``). The draws may overlap one another and the default draw, and
+which windows each drew was not listed, so the share of the die that the deck has seen is not
+known; no draw covers every window.
+
 Release of commit 49cef10
 -------------------------
 

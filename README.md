@@ -73,7 +73,8 @@ Weaknesses, not rows: the top holds 17,547 hold buffers, most on paths between t
 bench's twelve runs took 51 s in all (55 s at the top) in the release run, where `make signoff`
 runs steps side by side, against the 40 s over which sign-off notes that gatesim and mutants run
 slow (about 34 s on a quiet machine); the DRC deck samples windows (36 of 108 at
-the tile, 237 of 1,185 at the top).
+the tile, 237 of 1,185 at the top; draws with seeds 3 and 4 at the tile and 2 and 3 at the top
+passed on the release layouts).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
