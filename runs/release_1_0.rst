@@ -21,10 +21,10 @@ the top's figure record failed, and then, with those figures recorded again, on 
 The run at the tag
 ------------------
 
-The machine ran nothing else but review draws of DRC, which started after ``make handoff-check``
-had ended. The load came from ``make signoff``'s own steps, which run side by side (16 to 27 on
-15 cores while the tile's sign-off, the top's layout and later the top's sign-off and the IR
-alignments overlapped).
+Nothing else ran on the machine during the run; the review draws of DRC and a CI run started
+only after ``make handoff-check`` had ended. The load came from ``make signoff``'s own steps,
+which run side by side (16 to 27 on 15 cores while the tile's sign-off, the top's layout and
+later the top's sign-off and the IR alignments overlapped).
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,10 @@ A chip-level timing session with the top's own Liberty view was not run. The DRC
 windows (36 of 108 at the tile, 237 of 1,185 at the top); the draws with other seeds are below.
 The ``--release`` bars were not run, since items are open. CI (``.ci/run`` with an empty HOME)
 passed 24 of 24 in 1,573 s on a clean clone of commit ``76f9043`` (the release with its records),
-and passed at the last landing (commit ``1303671``) in 1,545 s.
+and passed at the last landing (commit ``1303671``) in 1,545 s. After the run at the tag it passed
+24 of 24 in 2,059 s on a clean clone of ``a94632d`` while the three DRC draws below ran beside it,
+over the 30 minutes that CI aims at, and 24 of 24 in 1,488 s on a clean clone of ``71b79fd`` with
+nothing beside it.
 
 Review draws
 ------------

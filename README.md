@@ -47,9 +47,10 @@ Closed:
   the top's DRC with `--seed 2` passes on this release's layouts.
 
 CI (`.ci/run`, which runs `make ci`) passed at the last landing (commit `1303671`) in 1,545 s on a
-clean checkout with an empty HOME. On a clean clone of commit `76f9043` (the release with its
-records and the bench's new run), `.ci/run` with an empty HOME and only the system's paths passed
-24 of 24 in 1,573 s (26 minutes); the commits after it change documents only.
+clean checkout with an empty HOME. On a clean clone of commit `71b79fd` (the release run's
+records), `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 1,488 s
+(25 minutes) on a quiet machine, and 24 of 24 in 2,059 s (34 minutes) on commit `a94632d` while
+three DRC draws ran beside it; the commits after `71b79fd` change documents only.
 
 Open, each a row in `signoff/pending` with its figure and cause:
 
