@@ -207,7 +207,7 @@ flat-timing:
 	@status=0; for corner in SS FF; do \
 	  for mode in func shift; do \
 	    out=$(CHECKS_OUT)/flat_timing/$$mode/$$corner; mkdir -p $$out; \
-	    SIGNOFF_MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_OUT) REPORT_DIR=$$out \
+	    SIGNOFF_MODE=$$mode CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_OUT) REPORT_DIR=$$out PYTHON_EXE=$(PYTHON_EXE) \
 	    $(STA_SESSION) checks/flat_timing.tcl > $$out/sta.log 2>&1 & \
 	  done; \
 	  for mode in func shift; do wait -n || status=1; done; \
@@ -221,7 +221,7 @@ flat-timing:
 skew:
 	@status=0; for view in phv_tile flat; do \
 	  out=$(CHECKS_OUT)/clock_skew/$$view; mkdir -p $$out; \
-	  VIEW=$$view SIGNOFF_DIR=$(SIGNOFF_OUT) REPORT_DIR=$$out \
+	  VIEW=$$view SIGNOFF_DIR=$(SIGNOFF_OUT) REPORT_DIR=$$out PYTHON_EXE=$(PYTHON_EXE) \
 	  $(STA_SESSION) checks/clock_skew.tcl > $$out/sta.log 2>&1 || status=1; \
 	  grep -E '^(PASS|OPEN|FAIL|MISS|INFO) |^ +[-+][0-9.]+  ' $$out/sta.log; \
 	  grep -qE "^(PASS clock_skew $${view}\$$|OPEN clock_skew $$view skew_)" $$out/sta.log || status=1; \

@@ -29,7 +29,19 @@ set libraries [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{LVT
 if {[llength $libraries] != 10} {
   error "expected 10 Liberty files for $corner, found [llength $libraries]"
 }
+
+# Clock gates
+# The kit's clock gates put a condition on a falling CLK to GCLK arc that always holds with SE at 1. The timer then
+# drops the rising arc, which has no condition, and in shift every register behind a gate goes untimed. The SEQ
+# files are read from copies without that condition, written beside this session's reports.
+set sequential [lsearch -all -inline $libraries */asap7sc7p5t_SEQ_*]
+set derived $::env(REPORT_DIR)/liberty
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python [file dirname [info script]]/clock_gate_liberty.py --out $derived {*}$sequential]
 foreach library $libraries {
+  if {$library in $sequential} {
+    set library $derived/[regsub {\.gz$} [file tail $library] {}]
+  }
   read_liberty $library
 }
 

@@ -49,6 +49,48 @@ expect clock_skew_no_spef fail "^FAIL clock_skew phv_tile: missing .*no_spef/phv
   env VIEW=phv_tile SIGNOFF_DIR="$tree" REPORT_DIR="$out/clock_skew" PENDING="$out/pending" \
   timeout 10m sta -no_splash -exit checks/clock_skew.tcl
 
+# Clock-gate Liberty for flat timing
+# gates.lib holds one clock gate whose only conditional arc is off with SE at 1, so there is nothing to drop.
+liberty=$out/clock_gates
+mkdir -p "$liberty"
+cat > "$liberty/gates.lib" <<'EOF'
+library (gates) {
+  cell (ICG) {
+    clock_gating_integrated_cell : latch_posedge_precontrol;
+    pin (GCLK) {
+      direction : output;
+      clock_gate_out_pin : true;
+      timing () {
+        related_pin : "CLK";
+        timing_type : combinational_fall;
+        when : "(!ENA * !SE)";
+      }
+      timing () {
+        related_pin : "CLK";
+        timing_sense : positive_unate;
+      }
+    }
+    pin (CLK) {
+      direction : input;
+      clock_gate_clock_pin : true;
+    }
+    pin (ENA) {
+      direction : input;
+      clock_gate_enable_pin : true;
+    }
+    pin (SE) {
+      direction : input;
+      clock_gate_test_pin : true;
+    }
+  }
+}
+EOF
+expect clock_gate_liberty_none fail "^FAIL clock_gate_liberty: .*gates.lib: no clock gate has a condition" \
+  "$python" checks/clock_gate_liberty.py --out "$liberty/derived" "$liberty/gates.lib"
+sed 's/"(!ENA \* !SE)"/"(ENA) + (!ENA * SE)"/' "$liberty/gates.lib" > "$liberty/stock.lib"
+expect clock_gate_liberty_stock pass "^clock_gate_liberty: .*stock.lib: clock gates 1, conditions dropped 1" \
+  "$python" checks/clock_gate_liberty.py --out "$liberty/derived" "$liberty/stock.lib"
+
 # SLVT share
 expect slvt_heavy fail "^FAIL slvt_share: worst 40.0%" \
   "$python" checks/slvt_share.py --pending "$out/pending" phv_tile=$cases/slvt_heavy.v
