@@ -1,7 +1,10 @@
-// PHV copies from c2 to c6 while the slot waits for its results.
-// Each container of a copy loads only for a valid slot, through its own gate
-// opened by the previous stage's valid. The valid and thread flags load every
-// cycle and are reset.
+// The slot's PHV waits from c2 to c6 in one of five entries, written in turn.
+// One pointer names both the entry that `in` writes at an edge and the entry
+// the merge reads in the cycle before it, so an entry written at the end of c1
+// is read at c6 and rewritten at that same edge. Each container of an entry
+// is clocked only in its own cycle of five, and only for a valid slot.
+// The valid and thread flags stay a chain that loads every cycle and resets,
+// because an entry left by an idle slot still holds an older PHV.
 
 module phv_wait_line (
   input  wire         clk,
@@ -16,18 +19,21 @@ module phv_wait_line (
   output wire         late_thread,
   output wire         copy_valid,
   output wire         copy_thread,
-  output wire [639:0] copy_data
+  output reg  [639:0] copy_data
 );
 
   localparam CONTAINERS = 20;
+  localparam ENTRIES = 5;
 
-  reg  [6:2]         valid;
-  reg  [6:2]         thread;
-  wire [5:1]         load;
-  wire [640*6-1:0]   stage_data;
+  reg  [6:2]             valid;
+  reg  [6:2]             thread;
+  reg  [ENTRIES-1:0]     pointer;
+  wire [ENTRIES-1:0]     write;
+  wire [640*ENTRIES-1:0] entry_data;
 
-  genvar stage;
+  genvar index;
   genvar container;
+  integer read;
 
   // Flags by cycle
   always @(posedge clk) begin
@@ -42,31 +48,39 @@ module phv_wait_line (
   assign copy_valid = valid[6];
   assign copy_thread = thread[6];
 
-  assign load = {valid[5:2], in_valid};
-  assign stage_data[639:0] = in_data;
+  // Entry pointer, one-hot
+  always @(posedge clk)
+    pointer <= rst_n ? {pointer[ENTRIES-2:0], pointer[ENTRIES-1]} : {{ENTRIES-1{1'b0}}, 1'b1};
 
-  // Data, gated per container
+  assign write = pointer & {ENTRIES{in_valid}};
+
+  // Entries, gated per container
   generate
-    for (stage = 2; stage <= 6; stage = stage + 1) begin : copy
+    for (index = 0; index < ENTRIES; index = index + 1) begin : entry
       for (container = 0; container < CONTAINERS; container = container + 1) begin : word
         wire        word_clk;
         reg  [31:0] value;
 
         phv_clock_gate u_gate (
           .clk(clk),
-          .enable(load[stage - 1]),
+          .enable(write[index]),
           .test_enable(scan_en),
           .gated_clk(word_clk)
         );
 
         always @(posedge word_clk)
-          value <= stage_data[640 * (stage - 2) + 32 * container +: 32];
+          value <= in_data[32 * container +: 32];
 
-        assign stage_data[640 * (stage - 1) + 32 * container +: 32] = value;
+        assign entry_data[640 * index + 32 * container +: 32] = value;
       end
     end
   endgenerate
 
-  assign copy_data = stage_data[640*6-1:640*5];
+  // Read select
+  always @* begin
+    copy_data = 640'b0;
+    for (read = 0; read < ENTRIES; read = read + 1)
+      copy_data = copy_data | ({640{pointer[read]}} & entry_data[640 * read +: 640]);
+  end
 
 endmodule
