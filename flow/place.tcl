@@ -5,7 +5,23 @@ read_db $::env(IN_DB)
 load_constraints
 
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.68}]
+
+# Port buffers
+# The tile's operand, bypass and read-back outputs go without one: their flat hold at FF, over the
+# tile boundary, stays 23 ps or more above the buffer's own delay, so the buffer would only draw power.
+# The PHV and payload outputs and every input keep theirs for the hold delay across the channels.
+set unbuffered {}
+if {$::env(LEVEL) eq "phv_tile"} {
+  set unbuffered [concat [get_ports opd_*] [get_ports byp_sel*] [get_ports cfg_rdata*]]
+}
+foreach port $unbuffered {
+  set_dont_touch [get_nets -of_objects $port]
+}
 buffer_ports -inputs -outputs
+foreach port $unbuffered {
+  unset_dont_touch [get_nets -of_objects $port]
+}
+
 global_placement -timing_driven -density $density -random_seed 1
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
