@@ -56,15 +56,61 @@ if {$::env(LEVEL) eq "phv_top"} {
   }
   puts "skid gates: $removed drive their registers without a buffer"
 }
+
+# Root buffers of the tile's gated clocks
+# The tree puts its root buffer, a BUFx12f, at the root of every gated clock too, where it drives one
+# container's registers, 32 or fewer. Under the power virus each of them switches every cycle, and at
+# the tile's east edge they made the worst points of the IR drop. A BUFx6f, or a BUFx4 for up to 8
+# registers, drives such a net within the slew limit at a fraction of the power. The top keeps its
+# roots: there the smaller buffers moved the head's and tail's clocks, from which the port budgets
+# count, and left its head inputs 41 ps short of hold at FF.
+set block [ord::get_db_block]
+set resized 0
+foreach inst [expr {$::env(LEVEL) eq "phv_tile" ? [$block getInsts] : {}}] {
+  if {![string match clkbuf_0_* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_L"} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks 0
+  set registers 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+  }
+  if {$sinks != $registers || $registers > 34} {
+    continue
+  }
+  set size [expr {$registers <= 8 ? "BUFx4_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+  $inst swapMaster [[ord::get_db] findMaster $size]
+  incr resized
+}
+puts "gated clock roots: $resized resized"
 detailed_placement
 
 # Port budgets now count from the registers' mean arrival
+# Loading the constraints puts back the platform's wire values, whose clock value is that of thin
+# lower layers. On them the top's tree came out half as late again as routed, and hold repair padded
+# paths that meet their margin once routed, so the M5 tree's values are set again.
 load_constraints 1
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers {M2 M3}
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 6}]
-with_hold_cells {
-  repair_timing -hold -hold_margin $hold_margin
+
+# The top repairs hold only after global routing and in the ECO. Padded here on placed wires, its
+# head inputs took up to eleven buffers each and lost their setup margin at SS.
+if {$::env(LEVEL) ne "phv_top"} {
+  set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 6}]
+  with_hold_cells {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 }
 detailed_placement
 check_placement -verbose
