@@ -64,6 +64,12 @@ set_output_delay {*}$core -min 0 $north
 # South edge: results and bypass select
 set_input_delay {*}$core -max 420.4 [get_ports res_data*]
 set_input_delay {*}$core -min 0 [get_ports res_data*]
+# Hold margin at the results, in the flow only. The top brings res_data to a tile with little more hold
+# than the tile's view asks (release 1.0: +0.1 ps at FF into u_tile_1 by the top's sign-off), so the
+# tile pads its own result paths 10 ps beyond its budget, with delay cells, and asks that much less.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -min -10 [get_ports res_data*]
+}
 set_output_delay {*}$core -max 420.4 [get_ports byp_sel*]
 set_output_delay {*}$core -min 0 [get_ports byp_sel*]
 

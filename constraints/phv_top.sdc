@@ -81,6 +81,11 @@ set_output_delay {*}$core -min 0 $match_out
 # Action units
 set_input_delay {*}$core -max 370.4 [get_ports res_data*]
 set_input_delay {*}$core -min 0 [get_ports res_data*]
+# The same hold margin at the results, in the flow only, for the same reason: release 1.0 read +6.2 ps
+# in the flow and +0.1 ps in sign-off on res_data into u_tile_1.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -min -5 [get_ports res_data*]
+}
 set_output_delay {*}$core -max 370.4 [get_ports byp_sel*]
 set_output_delay {*}$core -min 0 [get_ports byp_sel*]
 
