@@ -48,7 +48,7 @@ later (7 cycles per tile and one for the tail).
 Tile pipeline
 -------------
 
-Inside a tile a slot moves through seven PHV registers. Cycle c0 is the cycle
+Inside a tile a slot moves through ``in``, a PHV entry and ``out``. Cycle c0 is the cycle
 in which the slot stands at the tile's west pins, and "at c\ *n*" means the
 output of the register that was loaded at the end of c\ *n-1*.
 
@@ -68,19 +68,19 @@ output of the register that was loaded at the end of c\ *n-1*.
      - PHV, valid and thread are captured. The crossbar and the index compare
        work from ``in``.
    * - c2
-     - ``opd``, ``byp``, PHV copy
+     - ``opd``, ``byp``, PHV entry
      - Operand columns leave on the north pins and the bypass select on the
        south pins.
    * - c3, c4
-     - PHV copies
+     - PHV entry
      - The slot waits while the match and action units work.
    * - c5
-     - PHV copy
+     - PHV entry
      - The action unit drives the slot's result columns onto ``res_data``.
        The result map is decoded.
    * - c6
-     - ``res``, PHV copy
-     - Results are captured. The merge works from ``res`` and the copy.
+     - ``res``, PHV entry
+     - Results are captured. The merge works from ``res`` and the entry.
    * - c7
      - ``out``
      - The merged PHV stands at the east pins, which is c0 of the next tile.
@@ -90,6 +90,20 @@ two cycles after its results arrive, so both tile latencies are within the
 three cycles allowed. The results return three cycles after their operands
 leave. Valid and thread flags move every cycle and reset to 0. The PHV data,
 ``opd`` and ``res`` are loaded only for a valid slot.
+
+The PHV waits from c2 to c6 in one of five entries of 640 bits, written in
+turn. A one-hot pointer of five flops advances at every edge and names both
+the entry that ``in`` writes at that edge and the entry that the merge reads
+in the cycle before it. The entry written at the end of c1 is therefore named
+again five cycles later, read by the merge in c6 and rewritten at the end of
+c6. Each entry holds only its slot's data and loads once in five cycles, so
+the data flops of the wait see a clock edge in one cycle of five rather than
+in every cycle. The valid and thread flags stay a five-stage chain from c2 to
+c6 that loads every cycle and resets, because an entry that an idle slot
+passes over still holds an older PHV. ``opd_valid``, the result map decode at
+c5 and the merge read the flags of the chain, never the entries. The pointer
+resets to entry 0, and since the write and the read follow the same pointer,
+a reset in mid-traffic only needs the flag chain to clear the slots in flight.
 
 Operand crossbar
 ----------------
@@ -306,9 +320,9 @@ at SS (0.63 V, 100 C), and hold is also checked at FF.
 Clock gating
 ============
 
-Idle slots do not clock the data registers. Each PHV register stage,
-``opd`` and ``res`` has one ``phv_clock_gate`` per container or column,
-enabled by the slot's valid. The map registers are gated by their write
+Idle slots do not clock the data registers. ``in``, each PHV entry, ``out``,
+``opd`` and ``res`` have one ``phv_clock_gate`` per container or column,
+enabled by the slot's valid, and for an entry also by the pointer naming it. The map registers are gated by their write
 enables, the head's skid entries by their load, and the tail's data
 registers by their thread's valid. The test enable of each gate is
 ``scan_en``, so all gates are open in shift mode.
@@ -391,8 +405,9 @@ The tile's flop count is set mostly by the PHV width. At 18 columns:
 
    * - Group
      - Flops
-   * - ``in``, five copies and ``out`` (7 x 642)
-     - 4,494
+   * - ``in`` and ``out`` (2 x 642), five PHV entries (5 x 640), the flag
+       chain (5 x 2) and the entry pointer (5)
+     - 4,499
    * - ``opd`` data (18 x 32) and ``byp`` (2)
      - 578
    * - ``res`` (9 x 32)
@@ -409,7 +424,7 @@ The tile's flop count is set mostly by the PHV width. At 18 columns:
        index source and access 21)
      - 481
    * - total
-     - 7,603
+     - 7,608
 
 This agrees with the synthesized tile (see the run records). Spread over the
 20 chains that gives 19 chains of 381 flops and one of 364.
@@ -427,22 +442,24 @@ Floorplan
 Tile outline
 ------------
 
-The tile's core is 1.40 times the synthesized cell area over 0.60
-utilization, with the west and east edges 1.4 times the north and south
-edges. The factor of 1.40 covers the SDFH swap, the taps, the clock tree and
-the repair buffers, but no fill. A first factor of 1.36 left the routed tile
-at 59.5%.
+The tile's core is the final cell area over 0.60 utilization, with the west
+and east edges 1.4 times the north and south edges, and the final area is
+taken as 1.33 times the synthesized cell area (the SDFH swap, the taps, the
+clock tree and the repair buffers, but no fill). The core must also be tall
+enough for three whole bump rows on every copy. The north row's squares end
+at y = 135 um in the top, the tile row starts at 20.16 um, and the margin is
+1.08 um, so the core is at least 113.76 um (422 rows of 0.27 um) tall, and
+its width then follows from the aspect.
 
-With 3,971 um2 synthesized at 18 columns, the core is 1.40 x 3,971 / 0.60 =
-9,266 um2. The width is the square root of 9,266 / 1.4, or 81.35 um, which
-rounds up to 1,507 sites of 0.054 um (81.38 um). The height is 1.4 times
-that, 113.93 um, which rounds up to 422 rows of 0.27 um (113.94 um). The core
-is then 81.38 by 113.94 um (9,272 um2), and a 1.08 um margin on every side
-gives a die of 83.54 by 116.10 um (9,699 um2). The routed tile holds 5,633
-um2 of cells, 61.2% of its core (tile sign-off run 3). The specification's
-limit on the die follows from that figure: 5,633 / 0.60 = 9,388 um2 of core
-at the same aspect is 81.9 by 114.6 um, or 84.0 by 116.8 um with the margin,
-and the die is held to 9,900 um2. The tile routes on M1 to M6.
+At release 1.1 the synthesized cells hold 4,030 um2, and 1.33 x 4,030 / 0.60
+= 8,933 um2 would give a core 111.7 um tall. The bump rows set the outline
+instead: 422 rows (113.94 um) and 1,508 sites of 0.054 um (81.43 um), or
+83.59 by 116.10 um (9,705 um2) with the margin. The routed tile holds about
+5,350 um2 of cells, 57.7% of its core, so the outline is held by the bump
+rows and not by the 60% target. Release 1.0 came out the same way (83.54 by
+116.10 um, 57.0%). The specification's limit on the die, 9,900 um2, was
+taken at release 1.0 from 60% of its then 5,633 um2 of placed cells. The
+tile routes on M1 to M6.
 
 Tile pins
 ---------
@@ -523,8 +540,8 @@ The tiles stand in a row, tile 0 at the west. Tile *k* has its origin at
 x = 40.128 + 89.664\ *k* um and y = 20.16 um. The origins sit on a 0.192 um
 grid, which is a multiple of both the M4/M5 and the M6/M7 track pitch, so the
 tile pins stay on the top's tracks. The step of 89.664 um is the tile's
-83.54 um plus a 6 um channel, rounded up to that grid, and leaves channels
-of 6.13 um against the specification's 10 um. Each tile's east pins face
+83.59 um plus a 6 um channel, rounded up to that grid, and leaves channels
+of 6.07 um against the specification's 10 um. Each tile's east pins face
 the next tile's west pins straight across the channel. The channels hold no
 rows and no straps, and the PHV and payload cross them pin to pin on M4 and
 M6.
@@ -532,11 +549,14 @@ M6.
 The head region (40 um) at the west end holds ``u_head``, ``u_regport`` and
 the reset synchronizers, and the tail region (about 35 um) at the east end
 holds ``u_tail``. The south margin below the tiles carries the reset copies
-and the configuration bus stages. The die is 40.128 + 7 x 89.664 + 83.54 +
-35 = 786.31 um wide, 786.35 um on the site grid, and 20.16 + 116.10 + 6 =
-142.26 um tall, 142.29 um on the row grid. That is 111,889 um2 against the
+and the configuration bus stages. The die is 40.128 + 7 x 89.664 + 83.59 +
+35 = 786.37 um wide, 786.40 um on the site grid, and 20.16 + 116.10 + 6 =
+142.26 um tall, 142.29 um on the row grid. That is 111,897 um2 against the
 114,000 um2 that the specification allows for eight tiles at their limit,
-channels of at most 10 um, the head and the tail.
+channels of at most 10 um, the head and the tail. The die is never narrower
+than release 1.0's 786.35 um: a narrower tile leaves the difference to the
+tail region, so that the bump column at 775 um stays on the die and over
+the tail.
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The top's ports
 face the logic they serve:
@@ -584,7 +604,7 @@ that gives 16 columns and 3 rows, 24 VDD and 24 VSS bumps. Each bump lands
 on a 20 um square of M9.
 
 The die height is chosen so that all three rows (at 25, 75 and 125 um) fall
-on every tile, which spans 20.16 to 136.26 um. A tile is 83.54 um wide, so
+on every tile, which spans 20.16 to 136.26 um. A tile is 83.59 um wide, so
 one or two bump columns lie fully over it, with parts of the squares of the
 next columns at its edges. Under one column its three bumps alternate, and
 the scarcer rail's single bump sits at mid-height. If only two rows fell on

@@ -17,6 +17,13 @@ set site_width 0.054
 set row_height 0.270
 set sites [expr {int(ceil(sqrt($core_area / $tile_aspect) / $site_width))}]
 set rows [expr {int(ceil($sites * $site_width * $tile_aspect / $row_height))}]
+# The north bump row's squares stay whole on every copy, so the core reaches at least their north edge
+# and the width follows from the aspect; below that height the outline leaves 60% utilization.
+set least_rows [expr {int(ceil(($bump_first + 2 * $bump_pitch + $bump_size / 2 - $top_tile_south - $tile_margin_y) / $row_height - 1e-9))}]
+if {$rows < $least_rows} {
+  set rows $least_rows
+  set sites [expr {int(ceil($rows * $row_height / $tile_aspect / $site_width - 1e-9))}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "tile outline: synthesized cells %.0f um2, core %.2f x %.2f um (%.0f um2)" \

@@ -3,8 +3,9 @@
 # Outline
 set tile_utilization 0.60
 set tile_aspect 1.4
-# Final cell area over synthesized area: scan flops, taps, clock tree and repair buffers
-set tile_area_growth 1.40
+# Final cell area over synthesized area: scan flops, taps, clock tree and repair buffers (1.33 at
+# release 1.1). At 60% that outline is shorter than the three bump rows need, so their height sets it.
+set tile_area_growth 1.33
 set tile_margin_x 1.08
 set tile_margin_y 1.08
 

@@ -33,7 +33,7 @@ set tile_y [snap $top_tile_south $top_tile_grid]
 if {abs($tile_y - $top_tile_south) > 1e-6} {
   error "tile row at $tile_y um, off the tile grid's $top_tile_south um"
 }
-set die_width [snap [expr {$first_x + 7 * $tile_step + $tile_width + $top_tail_width}] 0.054]
+set die_width [snap [expr {max($top_least_width, $first_x + 7 * $tile_step + $tile_width + $top_tail_width)}] 0.054]
 set die_height [snap [expr {max($top_least_height, $tile_y + $tile_height + $top_north_margin)}] 0.27]
 puts [format "top outline: tile %.2f x %.2f um, die %.2f x %.2f um, channel %.2f um" \
         $tile_width $tile_height $die_width $die_height [expr {$tile_step - $tile_width}]]

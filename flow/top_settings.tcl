@@ -3,6 +3,9 @@
 # Row of tiles: head region west, tail region east, channels between tiles
 set top_head_width 40.0
 set top_tail_width 35.0
+# The die keeps release 1.0's width when the tile narrows, the tail region taking the difference, so
+# that the bump column at 775 um stays on the die and over the tail
+set top_least_width 786.35
 set top_channel 6.0
 set top_north_margin 6.0
 set top_least_height 135.0
