@@ -5,8 +5,9 @@ Design review
 The specification was reviewed before design work by readers who had no part
 in it and had only the requirements and the specification. They worked
 concrete cases through it and reported faults they could show. A second
-review of the reset scheme added R12. The specification has been corrected
-where a fix is given.
+review of the reset scheme added R12, and a review of the plan for release 1.1,
+which lowers the virus current, added R13 to R17. The specification has been
+corrected where a fix is given.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,69 @@ where a fix is given.
      - ``+test=async_reset``, which drops each reset at points across the
        clock period, and the reset runs ``+test=core_reset``,
        ``+test=reg_reset`` and ``+test=reset_during_access``.
+   * - R13
+     - serious
+     - A first plan put the rotating buffer's entries, their select and the
+       end of the ``in`` trunk at the east edge. The worst VDD point of
+       ``u_tile_6`` at release 1.0 (4.18%) is a ``pay_out`` buffer there,
+       80 um from its row's VDD square, in global routing's tightest spot,
+       so the new cluster would add current where the drop is worst, and a
+       drop scaled from power would not appear.
+     - The entries and their select stand in the middle band where the
+       copies stood, and the selected word goes east to the merge as the c6
+       copy did. Every expected drop is taken from placed power and IR runs
+       at the worst alignment, never scaled.
+     - The power and IR runs of each cut on ``u_tile_6`` before the final
+       layout, then all eight alignments on it, with the worst point's
+       place recorded against release 1.0 (*Virus power cuts of release
+       1.1*).
+   * - R14
+     - serious
+     - Removing the PHV and payload port buffers takes about 15 ps at FF
+       from the paths out of tile *k* into tile *k*\ +1, whose worst flat
+       hold was +9.4 ps, and the 6 um channels hold no rows for the top to
+       pad. The registers behind the inputs already needed 2,236 hold
+       repairs at FF. The saving first claimed (4 mW) also counted the
+       register's own load.
+     - The PHV and payload ports and every input keep their buffers. A
+       buffer on ``opd_*``, ``byp_sel`` or ``cfg_rdata`` goes only where
+       flat hold at FF exceeds its delay, and only the buffer's own power is
+       counted as saved.
+     - Flat timing at FF in both modes over every tile boundary on the
+       release-1.1 layouts, and the power by group before and after
+       (*Virus power cuts of release 1.1*).
+   * - R15
+     - serious
+     - If the five entries held valid and thread, an entry left by a slot
+       five cycles earlier would keep valid at 1 when an idle slot passes,
+       so ``out`` would load the old PHV again and a deparser would receive
+       it twice. After a core reset in mid-traffic only the entry named at
+       a reset edge would be cleared. ``opd_valid``, the result map at c5
+       and the merge read the flags too.
+     - The entries hold the 640 data bits only. Valid and thread stay a
+       five-stage chain that loads every cycle and resets.
+     - The testbench's idle-slot, mid-traffic core reset and workload runs,
+       the four-state reset check and the mutants.
+   * - R16
+     - serious
+     - Re-fitting the tile to 60% of release 1.0's cell area with the same
+       6 um channels gives a tile step of about 87.6 um and a top die about
+       769.5 um wide, so the bump column at 775 um leaves the die: 45 bumps
+       instead of 48 and none over the tail. The tile's north edge would
+       also cut the north row's squares.
+     - The top keeps its die at least 786.35 um wide, with the tail region
+       taking the difference, and the tile keeps three bump rows on every
+       copy.
+     - The floorplan check (utilization, aspect, channels), the top's IR
+       run with its bump count in the log, and all eight alignments
+       measured again.
+   * - R17
+     - serious
+     - The plan allowed the split of the 2.4% between the levels to be
+       re-cut after measurement. The expected figures (about 3% and 0.6%)
+       sum to about 3.6%, so no split passes, and raising one level's share
+       moves a limit of the specification.
+     - The split stands as specified. Release 1.1 is expected to stay open
+       on ``ir`` and ``ir_sum``.
+     - The IR sum over the eight alignments in the release-1.1 run, against
+       release 1.0.

@@ -493,3 +493,73 @@ decided something is linked in the last column.
      - 0
      - 4,882 (own cells)
      - `Release 1.0 <release_1_0.rst>`_
+   * - R21
+     - tile
+     - ECO, final, PHV wait as five rotating entries (cut a)
+     - +33.2
+     - 0
+     - +6.3
+     - not kept
+     - 0
+     - 5,512
+     - `Virus power cuts of release 1.1 <virus_cuts.rst>`_
+   * - R22
+     - tile
+     - ECO, final, no port buffer on ``opd``, ``byp_sel``, ``cfg_rdata`` (cut b)
+     - +29.6
+     - 0
+     - +5.8
+     - 4
+     - 0
+     - 5,442
+     - `Virus power cuts of release 1.1 <virus_cuts.rst>`_
+   * - R23
+     - tile
+     - ECO, final, tree stage on M5 wire values, ``res_data`` flow margin
+     - +28.4
+     - 0
+     - +2.8
+     - 1
+     - 0
+     - 5,384
+     - `Virus power cuts of release 1.1 <virus_cuts.rst>`_
+   * - R24
+     - tile
+     - ECO, final, gated clock roots BUFx6f or BUFx4 (cut c)
+     - +34.0
+     - 0
+     - +3.0
+     - not kept
+     - 0
+     - 5,345
+     - `Virus power cuts of release 1.1 <virus_cuts.rst>`_
+   * - R25
+     - top
+     - ECO, final, on R23's tile, hold repaired after global routing only (cut d)
+     - +10.1
+     - 0
+     - +6.2
+     - 1
+     - 0
+     - 80,913
+     - `Hold buffers of the top <top_hold.rst>`_
+   * - R26
+     - tile
+     - ECO, final, outline set by the bump rows (83.59 x 116.10 um)
+     - +23.1
+     - 0
+     - +2.2
+     - 1
+     - 0
+     - 5,352
+     - `Virus power cuts of release 1.1 <virus_cuts.rst>`_
+   * - R27
+     - top
+     - ECO, final, on R26's tile, with the gated clock roots resized at the top too; hold repair stopped at its cap
+     - +9.1
+     - 0
+     - -41.3
+     - 2
+     - 0
+     - 82,310
+     - `Hold buffers of the top <top_hold.rst>`_

@@ -1,0 +1,116 @@
+Hold buffers of the top
+=======================
+
+Release 1.0's top holds 17,547 hold buffers, which draw 6.93 mW of the top's own 27.9 mW under the
+power virus (*Power breakdown of release 1.0*). The README put most of them between tiles and the
+run records on the head's inputs and the register port's forwarding stages. Both were read again
+from the release layout (release run of ``e62983a``, top sign-off run 10): each hold buffer is
+classed by the worst FF hold path through it, in the flow's mode on the extracted routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 16 10 12 12
+
+   * - Paths padded (end from launch)
+     - Buffers
+     - Added at tree / global route / ECO
+     - Slack now (ps)
+     - Launch at FF (ps)
+     - Capture at FF (ps)
+   * - head skid registers from ``par_phv``, ``tm_phv``
+     - 6,108
+     - 56 / 5,928 / 124
+     - 29.4
+     - 228.0
+     - 264.9
+   * - ``opd_*`` and ``byp_sel`` ports from the tiles
+     - 3,568
+     - 2,522 / 848 / 198
+     - 74.1
+     - 286.4
+     - 264.8
+   * - tiles' ``res_data`` pins from the ``res_data`` ports
+     - 2,908
+     - 30 / 2,878 / 0
+     - 25.1
+     - 229.0
+     - 153.2 (tile pin)
+   * - tail registers from tile 7, and ``dep_*``
+     - 2,370
+     - 1,518 / 793 / 59
+     - 49.5
+     - 264.8
+     - 264.8
+   * - head, skids into the head register, scan links
+     - 967
+     - 5 / 842 / 120
+     - 23.4
+     - 243.5
+     - 278.2
+   * - register port forwarding stages and read-back
+     - 606
+     - 192 / 403 / 11
+     - 64.5
+     - 231.9
+     - 268.8
+   * - ``pay_in`` and ``pay_out``
+     - 557
+     - 517 / 33 / 7
+     - 70.4
+     - 294.1
+     - 264.8
+   * - scan ports
+     - 363
+     - 82 / 267 / 14
+     - 33.6
+     - 230.0
+     - 153.5
+   * - ``reg_*`` inputs on ``reg_clk``
+     - 95
+     - 0 / 92 / 3
+     - 14.6
+     - 76.8
+     - 86.4
+
+Values are medians over each class. One buffer lies on a path from tile to tile, and 20 of the
+17,547 stand in the channels, so the README's account was wrong. The forwarding stages hold only
+3.5% of them. The largest class is real: the head's inputs need about 35 ps each, because their
+budgets count from the reference register's early arrival while the skids capture on its late one
+(39 ps apart at FF with the derates), plus 8 ps of uncertainty and the flow's margins.
+
+Cause
+-----
+
+8,217 of the 17,547 buffers (47%) pad paths that meet the flow's 6 ps margin at FF without them in
+the final layout, and 4,719 of the 4,922 buffers added at the clock tree stage are among them. The
+clock tree stage loads the constraints again after the tree is built, and loading them puts back
+the platform's wire values, whose clock value is that of thin lower layers. Global routing and the
+ECO set the M5 tree's values again, the clock tree stage did not. On the platform's values the top's
+tree came out about half as late again as routed (the reference register at 348 ps early and 404 ps
+late against 227 ps and 270 ps routed), and every skew and derate spread along the row grew by the
+same factor, so hold repair padded thousands of paths that routing then relieved.
+
+The tiles' outputs to the ``opd``, ``byp`` and ``pay_out`` ports and to the tail (about 6,500
+buffers) were padded at the tree stage in that way and hold 30 to 75 ps of slack in the final
+layout. The register port's forwarding stage 5 spans 84 ps of clock by itself, because its 46
+registers stand between x = 352 and 606 um behind one gate, but that accounts for about 440
+buffers at most. Forwarding from the far end would not change hold.
+
+Fix
+---
+
+The clock tree stage sets the M5 tree's wire values again after loading the constraints, at both
+levels. At the top, where hold repair on placed wires gave the head's inputs up to eleven buffers
+each and took their setup margin at SS, hold is repaired only after global routing and in the ECO.
+
+The res_data margin
+-------------------
+
+The top's own hold at FF was +0.1 ps on ``res_data`` into ``u_tile_1`` (top sign-off run 10). The
+path, ``res_data[536]`` through one port buffer into ``u_tile_1/res_data[248]``, had no hold buffer:
+in the flow it read +6.2 ps and repair stopped at its 6 ps margin. Sign-off takes the register
+nearest the mean at FF alone as reference, and reads it about 6 ps worse, as it did the head's
+inputs. Two changes restore a margin. The tile pads its own result paths 10 ps beyond its budget
+in the flow, with delay cells, which lowers the hold that the tile's view asks at ``res_data``, and
+the top repairs ``res_data`` against data 5 ps earlier than its budget in the flow, as it does at
+the head's inputs. No sign-off mode reads either.

@@ -1,0 +1,98 @@
+Virus power cuts of release 1.1
+===============================
+
+Release 1.0 misses the tile's IR share (4.18% on VDD on ``u_tile_6`` against 1.8%) at 36.50 mW of
+virus power, and two grid approaches were spent on it (see *Tile grid shaped by the bump rows*).
+The drop is linear in current, so release 1.1 lowers the current where *Power breakdown of release
+1.0* puts it: the PHV copies (10.45 mW), the clock tree (4.80 mW), the port buffers (4.09 mW) and
+the repair buffers (4.05 mW). Each cut was laid out in full and run with ``signoff run
+signoff/phv_tile.toml --only power,ir -D copy=u_tile_6`` in a folder of its own, before the next
+was added, and every drop below comes from such a run, none is scaled from power.
+
+==========================  =========  =========  =========  =========
+Tile, virus run             1.0        a          a+b        a+b+c
+==========================  =========  =========  =========  =========
+registers (mW)              17.44      12.47      12.38      12.52
+clock gates                 0.51       0.40       0.40       0.34
+clock tree                  4.80       3.63       3.51       3.15
+port buffers                4.09       4.15       3.27       3.23
+repair buffers              4.05       4.86       4.95       4.94
+hold buffers                0.72       0.75       0.73       0.54
+logic                       4.86       5.49       6.14       6.15
+total (mW)                  36.50      31.76      31.40      30.89
+IR drop VDD, ``u_tile_6``   4.18%      2.92%      3.17%      3.05%
+IR drop VSS, ``u_tile_6``   3.11%      2.62%      2.67%      2.63%
+setup, flow, SS (ps)        +33.9      +33.2      +29.6      +34.0
+hold, flow, FF (ps)         +3.5       +6.3       +5.8       +3.0
+placed cells                33,864     34,037     33,248     32,159
+hold buffers                3,292      4,540      4,285      3,142
+cell area, flow (um2)       5,328      5,512      5,442      5,345
+die (um)                    83.54 x    84.13 x    82.94 x    82.94 x
+                            116.10     117.18     115.29     115.29
+==========================  =========  =========  =========  =========
+
+Release 1.0 is tile sign-off run 9 of the release run of ``e62983a``. The groups come from
+``checks/power_breakdown.py`` on each run's per-instance table and its DEF, the slacks from the
+flow's report after the ECO (both corners on extracted wires), and the cell counts from the DEF,
+fill and taps left out. The outline of each layout followed from its own cell area, so the die
+moved between runs and with it the cells under the bump squares: the figures of a and a+b differ
+by outline as well as by cut. The last outline, set by the bump rows, is in the specification,
+section "Tile outline".
+
+a. The PHV wait as a rotating buffer
+------------------------------------
+
+The five copies from c2 to c6 became five entries written in turn by a one-hot pointer, and the
+merge reads the entry that the pointer names (see the specification, section "Tile pipeline").
+The entries' 3,200 data flops now see a clock edge once in five cycles on the virus run, and the
+copies fell from 10.45 mW to 3.76 mW, less the read select's logic. The registers as a whole fell
+by 5.0 mW. Every other group grew a little: ``in`` now drives the five entries as well as the
+crossbar, which costs 0.8 mW of repair buffers. The entries stand in the middle band where the
+copies stood (centre at x 57.9 um against 53.2 um before), and the selected word goes east to
+the merge. The worst points moved from a ``pay_out`` buffer to gated clock root buffers at the
+east edge::
+
+    fail drop/VDD: 2.9151 % (at most 1.8), 18.4 mV at clkbuf_0__07746_ (79.704, 53.19)
+    fail drop/VSS: 2.6183 % (at most 1.8), 16.5 mV at clkbuf_0__07758_ (80.352, 96.12)
+
+The locked testbench, coverage and mutants passed at both levels on this RTL (``--only
+lock,design,bench,mutants,coverage``), the tile's mutants at 96.7% by its own testbench alone, as
+at release 1.0.
+
+b. Port buffers only where they serve
+-------------------------------------
+
+Flat timing at FF over the release-1.0 layouts, in both modes and on all eight copies, gave every
+bit of ``opd_*``, ``byp_sel`` and ``cfg_rdata`` 23 ps or more of hold beyond its buffer's delay
+(worst ``cfg_rdata`` on ``u_tile_6``, 37.3 ps against a 17.1 ps buffer; ``opd_data`` 53.5 ps
+against at most 19.5 ps). Placement now gives those 586 ports no buffer, and the PHV and payload
+ports and every input keep theirs. The port buffers fell by 0.88 mW, but 0.65 mW of it returned
+in the logic, whose output registers and inverters now drive the port load themselves, so the
+cut saved 0.36 mW in all. Flat hold over the tile boundaries on the release-1.1 layouts is in
+*Release 1.1*.
+
+c. Repair buffers and the clock tree
+------------------------------------
+
+The remaining repair buffers were read by what drives them. Most sit on ``in`` (about 600, each
+``in`` bit now drives 18 crossbar columns and five entries across the tile), on the merge's
+``res`` registers (548, each result column feeds up to 20 containers), on the crossbar's select
+registers (about 360) and behind delay cells on the inputs. All are fan-out across the tile that
+the function needs, so none was removed.
+
+The clock tree stage loaded the constraints again after the tree was built, which put back the
+platform's clock wire values for thin lower layers, and its hold repair padded paths that routing
+then relieved (see *Hold buffers of the top*). The stage now sets the M5 tree's values again. At
+the tile that left 2,627 hold buffers after the tree stage, against 3,869 before.
+
+The tree put a BUFx12f at the root of every gated clock, 264 of them in the tile, each driving one
+container's 32 registers or fewer, and under the virus they switch every cycle. They were the
+worst points of cut a. The tree stage now puts a BUFx6f there, or a BUFx4 for up to 8 registers
+(253 resized). The clock tree fell by 0.36 mW and the hold buffers by 0.19 mW, and the worst VSS
+point left the east edge::
+
+    fail drop/VDD: 3.0463 % (at most 1.8), 19.2 mV at output2326 (81.621, 46.71)
+    fail drop/VSS: 2.6268 % (at most 1.8), 16.5 mV at clkbuf_0__07870_ (64.098, 4.32)
+
+The worst VDD point is again a port buffer of the PHV or payload at the east edge in the middle
+bump row, whose own VDD square lies at the tile's west edge.
