@@ -16,6 +16,7 @@ WORD_MASK = (1 << CONTAINER_BITS) - 1
 INDEX_MASK = 0xFFFF
 PAYLOAD_MASK = (1 << PHV_BITS) - 1
 EMPTY_PHV = (0,) * CONTAINERS
+WAIT_ENTRIES = 5
 
 # Tile map register offsets within one thread's 64 words
 RESULT_MAP_BASE = 0x20
@@ -159,9 +160,11 @@ class TileOutputs:
 class Tile:
     """One pipeline stage. A slot at the west pins (c0) is captured in `in` at c1, sends its
     operand columns north and its bypass select south at c2, gets its result columns
-    captured at c6 and leaves east merged at c7. Data registers load only for a valid slot,
-    so on idle slots opd_data and phv_out_data hold their last values. The payload bus runs
-    through two free registers of its own."""
+    captured at c6 and leaves east merged at c7. From c2 to c6 its data waits in one of five
+    entries, which a pointer names for the write from `in` and, five cycles later, for the read
+    by the merge. Data registers load only for a valid slot, so on idle slots opd_data and
+    phv_out_data hold their last values. The payload bus runs through two free registers of its
+    own."""
 
     def __init__(self, num_columns=16):
         self.num_columns = check_num_columns(num_columns)
@@ -171,6 +174,7 @@ class Tile:
 
         # Data registers have no reset
         self.pipe = [Slot() for _ in range(7)]
+        self.entries = [EMPTY_PHV] * WAIT_ENTRIES
         self.opd_data = (0,) * num_columns
         self.res = (0,) * self.result_columns
         self.payload = [0, 0]
@@ -178,6 +182,7 @@ class Tile:
 
     def reset(self):
         self.pipe = [Slot(False, INGRESS, slot.data) for slot in self.pipe]
+        self.pointer = 0
         self.opd_valid = False
         self.opd_thread = INGRESS
         self.byp_sel = 0
@@ -218,7 +223,7 @@ class Tile:
             raise ValueError(f"expected {self.result_columns} result columns")
         stage_in = self.pipe[0]
         stage_c5 = self.pipe[4]
-        stage_c6 = self.pipe[5]
+        stage_c6 = Slot(self.pipe[5].valid, self.pipe[5].thread, self.entries[self.pointer])
 
         # Crossbar
         opd_data = self.opd_data
@@ -249,8 +254,14 @@ class Tile:
         in_index_source = self.maps.index_source[phv_in.thread]
         in_index_enable = self.maps.index_enable[phv_in.thread]
         pipe = [advance(self.pipe[0], phv_in)]
-        pipe += [advance(self.pipe[n], self.pipe[n - 1]) for n in range(1, 6)]
+        pipe += [Slot(self.pipe[n - 1].valid, self.pipe[n - 1].thread) for n in range(1, 6)]
         pipe.append(stage_out)
+
+        # PHV entries
+        entries = list(self.entries)
+        if stage_in.valid:
+            entries[self.pointer] = stage_in.data
+        pointer = (self.pointer + 1) % WAIT_ENTRIES
 
         # Configuration bus
         cfg_rdata = 0
@@ -263,6 +274,8 @@ class Tile:
         self.cfg_request = cfg
 
         self.pipe = pipe
+        self.entries = entries
+        self.pointer = pointer
         self.opd_valid = stage_in.valid
         self.opd_thread = stage_in.thread
         self.opd_data = opd_data
