@@ -698,7 +698,8 @@ pairs are 5.4 um apart, on the grid that the top's M6 shares, so a pin clear
 of the tile's straps is clear of the top's too. The M5 straps carry the
 current from the trunks to the rows between them. For example, a cell midway
 between two rows is 25 um from a trunk, and reaches it over an M5 strap of
-0.504 um (0.92 ohm/um).
+0.6 um (0.77 ohm/um). Release 1.0 had 0.504 um straps, and 0.696 um no
+longer routed there; release 1.1 freed enough M5 tracks for 0.6 um.
 
 The vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um, because the
 default pitch breaks the via spacing rule. M8 and M9 straps are 1 um apart,

@@ -61,9 +61,11 @@ if {$::env(LEVEL) eq "phv_top"} {
 # The tree puts its root buffer, a BUFx12f, at the root of every gated clock too, where it drives one
 # container's registers, 32 or fewer. Under the power virus each of them switches every cycle, and at
 # the tile's east edge they made the worst points of the IR drop. A BUFx6f, or a BUFx4 for up to 8
-# registers, drives such a net within the slew limit at a fraction of the power. The top keeps its
-# roots: there the smaller buffers moved the head's and tail's clocks, from which the port budgets
-# count, and left its head inputs 41 ps short of hold at FF.
+# registers, drives such a net within the slew limit at a fraction of the power. The PHV entries keep
+# theirs: their clocks run one cycle in five, and their registers spread the widest, where a BUFx6f
+# left 72.6 ps of clock slew at TT against 60. The top keeps its roots too: there the smaller
+# buffers moved the head's and tail's clocks, from which the port budgets count, and left its head
+# inputs 41 ps short of hold at FF.
 set block [ord::get_db_block]
 set resized 0
 foreach inst [expr {$::env(LEVEL) eq "phv_tile" ? [$block getInsts] : {}}] {
@@ -84,7 +86,7 @@ foreach inst [expr {$::env(LEVEL) eq "phv_tile" ? [$block getInsts] : {}}] {
       }
     }
   }
-  if {$sinks != $registers || $registers > 34} {
+  if {$sinks != $registers || $registers > 34 || [string match u_wait_line.entry* [[$driver getInst] getName]]} {
     continue
   }
   set size [expr {$registers <= 8 ? "BUFx4_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]

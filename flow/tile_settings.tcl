@@ -14,7 +14,7 @@ set tile_payload_band {0.04 0.46}
 set tile_phv_band {0.50 0.97}
 
 # Grid: M5 strap pairs (VDD then VSS) over the whole core
-set tile_m5_width 0.504
+set tile_m5_width 0.6
 set tile_m5_spacing 0.1
 set tile_m5_pitch 5.4
 set tile_m5_offset 0.3
