@@ -563,3 +563,43 @@ decided something is linked in the last column.
      - 0
      - 82,310
      - `Hold buffers of the top <top_hold.rst>`_
+   * - R28
+     - top
+     - ECO, final, on R26's tile, the top's gated clock roots kept
+     - +4.4
+     - 0
+     - +2.8
+     - 1
+     - 0
+     - 82,328
+     - `Hold buffers of the top <top_hold.rst>`_
+   * - SO10
+     - tile
+     - sign-off, whole, on R26 (commit 5e1d59a); clock slew 72.6 ps at TT on one PHV entry's 32 registers, so FAIL on ``clocks``; IR 3.25% VDD, 2.46% VSS on ``u_tile_6``
+     - +28.3
+     - 0
+     - +1.3
+     - 
+     - 0
+     - 5,309 (57.2%)
+     - `Virus power cuts of release 1.1 <virus_cuts.rst>`_
+   * - R29
+     - tile
+     - ECO, final, R26 with 0.6 um M5 risers (experiment); IR 2.62% VDD, 2.36% VSS on ``u_tile_6``
+     - +35.4
+     - 0
+     - +2.1
+     - 2
+     - 0
+     - 5,392
+     - `Virus power cuts of release 1.1 <virus_cuts.rst>`_
+   * - R30
+     - tile
+     - ECO, final, 0.6 um M5 risers, the PHV entries' clock roots kept at BUFx12f
+     - +36.7
+     - 0
+     - +2.8
+     - 1
+     - 0
+     - 5,427
+     - `Virus power cuts of release 1.1 <virus_cuts.rst>`_

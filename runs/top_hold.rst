@@ -114,3 +114,94 @@ inputs. Two changes restore a margin. The tile pads its own result paths 10 ps b
 in the flow, with delay cells, which lowers the hold that the tile's view asks at ``res_data``, and
 the top repairs ``res_data`` against data 5 ps earlier than its budget in the flow, as it does at
 the head's inputs. No sign-off mode reads either.
+
+Result
+------
+
+The top was built again with both fixes on the release-1.1 tile (layout R28). It holds 12,575 hold
+buffers, against 17,547, classed in the same way on its extracted final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 16 10 12 12
+
+   * - Paths padded (end from launch)
+     - Buffers
+     - Added before global route / at it / ECO
+     - Slack now (ps)
+     - Launch at FF (ps)
+     - Capture at FF (ps)
+   * - head skid registers from ``par_phv``, ``tm_phv``
+     - 6,946
+     - 828 / 6,117 / 1
+     - 39.2
+     - 239.6
+     - 271.5
+   * - ``opd_*`` and ``byp_sel`` ports from the tiles
+     - 3,850
+     - 34 / 3,816 / 0
+     - 54.7
+     - 277.5
+     - 272.6
+   * - head, skids into the head register, scan links
+     - 900
+     - 5 / 841 / 54
+     - 21.1
+     - 245.3
+     - 281.6
+   * - register port forwarding stages and read-back
+     - 344
+     - 2 / 340 / 2
+     - 34.9
+     - 238.5
+     - 277.5
+   * - tail registers from tile 7, and ``dep_*``
+     - 211
+     - 0 / 211 / 0
+     - 42.7
+     - 295.1
+     - 280.0
+   * - scan ports
+     - 121
+     - 0 / 121 / 0
+     - 38.8
+     - 241.6
+     - 269.6
+   * - tiles' ``res_data`` pins from the ``res_data`` ports
+     - 109
+     - 0 / 109 / 0
+     - 17.9
+     - 235.4
+     - 151.6 (tile pin)
+   * - ``reg_*`` inputs on ``reg_clk``
+     - 88
+     - 1 / 77 / 10
+     - 14.4
+     - 71.3
+     - 81.2
+   * - ``pay_in`` and ``pay_out``
+     - 6
+     - 0 / 6 / 0
+     - 20.9
+     - 245.0
+     - 147.3 (tile pin)
+
+The tail and the payload ports lost nearly all of theirs, and ``res_data`` fell from 2,908 to
+109, because the tile now pads its own result paths with delay cells. The head's inputs gained
+838: they are the one class whose need is real, and global routing now pads all of it. The
+setup repair at the tree stage still added 870 buffers of its own, which the tree stage does not
+ask for, and hold repair after global routing stopped at its cap of 40% with 11,507 buffers and
+-15.5 ps left, which the ECO closed with 67 more.
+
+4,653 of the 12,575 (37%) still pad paths that would meet the 6 ps margin without them, 3,647 of
+them on the ``opd`` and ``byp`` ports. Timed again in the global route stage's own view, the
+clocks come out 25 to 33 ps later at FF than when extracted, and the median padded path has
+7.5 ps less slack, so repair at that stage pads past what the routed layout needs. Extracting
+before that repair, or repairing those ports only in the ECO, would remove most of them; neither
+was run.
+
+The flow's worst hold at FF is now +2.8 ps, on ``u_head.skid_entry[3].slice[19].data[1]`` into
+``u_head.head_slice[19].data[1]``, inside the head. The skid's clock arrives early by design
+(its gate drives the registers itself, for the head's inputs), the head slice's late, 49 ps
+apart, and the ECO could not pad it: the 12 by 6 um window around it is 99.6% full. No hold
+buffer lies on it.

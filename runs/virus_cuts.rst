@@ -88,7 +88,7 @@ the tile that left 2,627 hold buffers after the tree stage, against 3,869 before
 The tree put a BUFx12f at the root of every gated clock, 264 of them in the tile, each driving one
 container's 32 registers or fewer, and under the virus they switch every cycle. They were the
 worst points of cut a. The tree stage now puts a BUFx6f there, or a BUFx4 for up to 8 registers
-(253 resized). The clock tree fell by 0.36 mW and the hold buffers by 0.19 mW, and the worst VSS
+(253 resized in this run; see below for the PHV entries). The clock tree fell by 0.36 mW and the hold buffers by 0.19 mW, and the worst VSS
 point left the east edge::
 
     fail drop/VDD: 3.0463 % (at most 1.8), 19.2 mV at output2326 (81.621, 46.71)
@@ -96,3 +96,34 @@ point left the east edge::
 
 The worst VDD point is again a port buffer of the PHV or payload at the east edge in the middle
 bump row, whose own VDD square lies at the tile's west edge.
+
+Wider M5 risers
+---------------
+
+The cuts left fewer cells and, with no buffers on the operand ports, more free M5 over the north
+half, so the M5 risers were widened from 0.504 um to 0.6 um on the same 5.4 um pitch (0.696 um had
+failed to route at release 1.0 with 209 router markers). Layout R29, the tile of the cuts above
+with the bump rows' outline and 0.6 um risers, routed with no marker; global routing's tightest
+spot stayed at 121% and the share of the die above 100% rose from 20.9% to 23.3%. On
+``u_tile_6``::
+
+    without (tile sign-off run 10):  VDD 3.2462 % at output2844 (82.269, 41.31)
+                                     VSS 2.4556 % at clkbuf_0__07759_ (79.488, 96.12)
+    with 0.6 um risers (R29):        VDD 2.6198 % at output2457 (82.269, 48.33)
+                                     VSS 2.3643 % at u_merge.res[8].value[12]$_DFF_P_ (74.925, 3.78)
+
+The wider risers take 0.63 points off the VDD drop, so they stay.
+
+Clock slew on the PHV entries
+-----------------------------
+
+The whole sign-off of the tile with the smaller gated clock roots (tile sign-off run 10, on R26)
+failed on clock slew::
+
+    FAIL  clocks       8 of 10 items passed, 2554 s
+          fail slew/func/TT: 72.585 ps (at most 60), u_wait_line.entry[4].word[10].value[27]$_DFF_P_/CLK; 32 of 7608 pins over
+
+The PHV entries' registers spread the widest of all the gated groups (up to 77 um of clock wire
+on one net), and their clocks run only one cycle in five on the virus run, so a smaller root
+there saves little. Their roots stay BUFx12f, and 161 other roots are resized. Layout R30 is the
+tile of the release with both changes.
