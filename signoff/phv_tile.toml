@@ -1,10 +1,11 @@
 include = ["signoff/phv_tile.limits.toml", "signoff/feeds/feed_$copy.toml"]
 design = "designs/phv_tile.json"
 
-# The copy whose bump alignment gives the largest drop: u_tile_6 measured 4.19% on VDD, the other
-# seven 2.5 to 3.8% on either rail (layout T2, --only power,ir for each copy)
+# The copy whose bump alignment gives the largest drop, by measurement of all eight with --only
+# power,ir on the release-1.1 tile (R30): u_tile_5, 3.06% on VDD at the in registers' clock roots on
+# the west edge (u_tile_6, the worst at release 1.0, now 2.60%)
 [vars]
-copy = "u_tile_6"
+copy = "u_tile_5"
 
 [power]
 workload = "test=workload"
