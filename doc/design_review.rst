@@ -105,7 +105,8 @@ corrected where a fix is given.
        since the top has 48 bumps and M8 and M9 free for power.
      - The IR checks of the tile and top sign-off runs with the virus
        activity, the tile's at each of the eight alignments; the worst one
-       (``u_tile_6``) is the copy in the tile's configuration. The tile's
+       (``u_tile_6`` at release 1.0, ``u_tile_5`` on the release-1.1 tile)
+       is the copy in the tile's configuration. The tile's
        share is not met (see the run records and ``signoff/pending``).
    * - R8
      - serious

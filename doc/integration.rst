@@ -317,7 +317,8 @@ that the top's M7 to M9 bring each bump's voltage straight down onto the
 tile, and the drop on that path belongs to the top's share. Because the tile
 pitch is no multiple of the bump pitch, the eight copies sit differently
 under the bump columns. Every alignment was run, and the tile's
-configuration uses the worst, ``u_tile_6``. The top is fed at points 2 um
+configuration uses the worst (``u_tile_6`` at release 1.0, ``u_tile_5`` on the
+release-1.1 tile). The top is fed at points 2 um
 apart along its M9 straps inside the bump squares, and it counts each tile at the power of the
 tile's own sign-off run on the same GDS.
 

@@ -710,7 +710,8 @@ along its length breaks the minimum step rule.
 
 The tile is fed at its M6 straps under the bump squares of its copy, and
 every one of the eight alignments is run. The sign-off configuration uses
-the copy whose alignment gives the largest drop (``u_tile_6``). The top is
+the copy whose alignment gives the largest drop (``u_tile_6`` at release
+1.0, ``u_tile_5`` on the release-1.1 tile). The top is
 fed at points along its M9 straps inside the squares of each net. The activity comes
 from the virus testbench run, with both threads valid every cycle, maps
 that flip each column's select between the threads, random containers and
