@@ -603,3 +603,33 @@ decided something is linked in the last column.
      - 0
      - 5,427
      - `Virus power cuts of release 1.1 <virus_cuts.rst>`_
+   * - R31
+     - top
+     - ECO, final, on R30's tile
+     - +5.4
+     - 0
+     - +7.4
+     - 3
+     - 0
+     - 82,213
+     - `Hold buffers of the top <top_hold.rst>`_
+   * - SO11
+     - tile
+     - sign-off, whole, on R30 (commit 0a500f7); OPEN on ``ir`` alone; IR 2.60% VDD, 2.36% VSS on ``u_tile_6``
+     - +33.1
+     - 0
+     - +4.6
+     - 
+     - 0
+     - 5,383 (58.0%)
+     - `Virus power cuts of release 1.1 <virus_cuts.rst>`_
+   * - SO12
+     - top
+     - sign-off, placement, size, routing, parasitics, slack, power and IR only, on R31; OPEN on ``ir`` (0.61% VDD, 0.82% VSS)
+     - +10.4
+     - 0
+     - +6.9
+     - 
+     - 
+     - 4,466 (own cells)
+     - `Hold buffers of the top <top_hold.rst>`_

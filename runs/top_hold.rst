@@ -118,7 +118,7 @@ the head's inputs. No sign-off mode reads either.
 Result
 ------
 
-The top was built again with both fixes on the release-1.1 tile (layout R28). It holds 12,575 hold
+The top was built again with both fixes on the tile of R26 (layout R28). It holds 12,575 hold
 buffers, against 17,547, classed in the same way on its extracted final database:
 
 .. list-table::
@@ -205,3 +205,7 @@ The flow's worst hold at FF is now +2.8 ps, on ``u_head.skid_entry[3].slice[19].
 (its gate drives the registers itself, for the head's inputs), the head slice's late, 49 ps
 apart, and the ECO could not pad it: the 12 by 6 um window around it is 99.6% full. No hold
 buffer lies on it.
+
+The top on the final tile of release 1.1 (R31, on R30) holds 12,493 hold buffers and ends the
+ECO at +5.4 ps of setup and +7.4 ps of hold in the flow's view, with no router marker; it was not
+classed again.

@@ -127,3 +127,65 @@ The PHV entries' registers spread the widest of all the gated groups (up to 77 u
 on one net), and their clocks run only one cycle in five on the virus run, so a smaller root
 there saves little. Their roots stay BUFx12f, and 161 other roots are resized. Layout R30 is the
 tile of the release with both changes.
+
+The release-1.1 tile
+--------------------
+
+Tile sign-off run 11, the whole sign-off on R30 at commit ``0a500f7``, is OPEN on ``ir`` alone
+(26 passed, clock slew 42.7 ps at TT). Against release 1.0 (tile sign-off run 9):
+
+==========================  =============  =============
+Tile, virus run             1.0 (run 9)    1.1 (run 11)
+==========================  =============  =============
+registers (mW)              17.44          12.59
+clock gates                 0.51           0.35
+clock tree                  4.80           3.25
+port buffers                4.09           3.37
+repair buffers              4.05           5.04
+hold buffers                0.72           0.74
+logic                       4.86           6.10
+total (mW)                  36.50          31.46
+IR drop VDD, ``u_tile_6``   4.18%          2.60%
+IR drop VSS, ``u_tile_6``   3.11%          2.36%
+setup at SS (ps)            +38.7          +33.1
+hold at FF (ps)             +1.0           +4.6
+placed cells                33,864         33,259
+cell area (um2)             5,285 (57.0%)  5,383 (58.5%)
+die (um)                    83.54 x 116.10 83.59 x 116.10
+==========================  =============  =============
+
+The virus power fell by 5.0 mW (14%), far less than the 26 mW expected, because the PHV copies
+were the one large group whose current the function does not need: ``in``, the payload, ``res``
+and ``out`` load random data every cycle on the virus run and draw 18.2 mW between them, and the
+fan-out of ``in`` and ``res`` across the tile holds the repair buffers at 5 mW. The drop on
+``u_tile_6`` fell by 1.58 points on VDD, 0.65 of them from the 0.6 um risers. The worst VDD cell
+is still a PHV port buffer at the east edge in the middle bump row::
+
+    fail drop/VDD: 2.5979 % (at most 1.8), 16.4 mV at output2847 (82.269, 49.95)
+    fail drop/VSS: 2.3552 % (at most 1.8), 14.8 mV at u_merge.res[8].value[12]$_DFF_P_ (74.925, 3.78)
+
+All eight alignments
+--------------------
+
+Each copy's alignment was run on R30 with ``signoff run signoff/phv_tile.toml --only power,ir -D
+copy=u_tile_K`` in a folder of its own (``u_tile_6`` is tile sign-off run 11 itself), at 31.46 mW:
+
+==========  ==========  ==========  ==========================================================
+Copy        VDD         VSS         Worst points
+==========  ==========  ==========  ==========================================================
+u_tile_0    2.61%       **3.01%**   VDD: ``in`` clock root (5.2, 87.2); VSS: leaf buffer (9.0, 64.3)
+u_tile_1    2.55%       2.37%       VDD: ``res`` clock root (75.4, 3.5); VSS: ``rebuffer4023`` (69.3, 42.7)
+u_tile_2    2.15%       2.06%       the same two cells
+u_tile_3    2.32%       1.93%       VDD: ``in`` clock root (5.4, 64.5); VSS: (5.2, 87.5)
+u_tile_4    2.64%       2.24%       the same two cells
+u_tile_5    **3.06%**   2.72%       the same two cells
+u_tile_6    2.60%       2.36%       VDD: port buffer ``output2847`` (82.3, 50.0); VSS: ``res`` (74.9, 3.8)
+u_tile_7    2.26%       2.22%       VDD: ``output2847``; VSS: leaf buffer (9.0, 64.3)
+==========  ==========  ==========  ==========================================================
+
+The east edge, where release 1.0 peaked, lost the most, and the worst alignment moved from
+``u_tile_6`` to ``u_tile_5``, whose peak lies at the west edge among the ``in`` registers' clock
+roots. The tile's configuration now names ``u_tile_5``. Tile sign-off run 11 was made on
+``u_tile_6`` before the eight were known, so the tile's whole sign-off on ``u_tile_5`` is still to
+be run. ``make ir-sum`` over these eight and top run 12 gives 3.67% on VDD (``u_tile_5``) and
+3.83% on VSS (``u_tile_0``) at virus power, against 2.4%, from 4.89% and 4.57% at release 1.0.
