@@ -144,7 +144,7 @@ passed on the release layouts).
 | Tile die area (goal) | 9,900 um2 | 9,699 um2 | 9,705 um2 |
 | Top die area (goal) | 114,000 um2 | 111,889 um2 | 111,897 um2 |
 | Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | 23,414 synthesized, 33,259 placed |
-| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | 9,793 synthesized (36,400 placed, 12,493 of them hold buffers) |
+| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | 9,796 synthesized (36,400 placed, 12,493 of them hold buffers) |
 | SLVT share per level | 28% | 0% at both levels (`make slvt`) | 0% at both levels (`make slvt`) |
 | Virus power | (none) | 36.50 mW per tile, 319.84 mW in all | 31.46 mW per tile (tile run 11), 277.35 mW in all (top run 12) |
 | Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6` (open) | 3.06% VDD on `u_tile_5`, 3.01% VSS on `u_tile_0`, the worst of all eight; `u_tile_6` 2.60% and 2.36% (tile run 11 and one `--only power,ir` run per copy) (open) |
