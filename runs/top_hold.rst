@@ -209,3 +209,8 @@ buffer lies on it.
 The top on the final tile of release 1.1 (R31, on R30) holds 12,493 hold buffers and ends the
 ECO at +5.4 ps of setup and +7.4 ps of hold in the flow's view, with no router marker; it was not
 classed again.
+
+On the virus run (top run 12, ``checks/power_breakdown.py --level top``), the top's own cells draw
+25.67 mW against 27.88 mW at release 1.0: the hold buffers 4.35 mW against 6.93 mW, the head
+5.21 mW against 5.28 mW, and the port buffers 8.75 mW against 8.00 mW, since the top's buffers on
+the ``opd`` ports now drive the tiles' registers' nets without the tiles' own buffers between.
