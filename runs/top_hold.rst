@@ -212,5 +212,5 @@ classed again.
 
 On the virus run (top run 12, ``checks/power_breakdown.py --level top``), the top's own cells draw
 25.67 mW against 27.88 mW at release 1.0: the hold buffers 4.35 mW against 6.93 mW, the head
-5.21 mW against 5.28 mW, and the port buffers 8.75 mW against 8.00 mW, since the top's buffers on
-the ``opd`` ports now drive the tiles' registers' nets without the tiles' own buffers between.
+5.21 mW against 5.28 mW, and the port buffers 8.75 mW against 8.00 mW (the rise was not analysed;
+the tiles' ``opd`` outputs now reach the top's port buffers without a buffer of their own).
