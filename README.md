@@ -55,7 +55,9 @@ On the release-1.1 layouts (tile R30, top R31, commit `0a500f7` and its records)
   `make slvt`).
 - The testbench is locked at release 1.0's three files and passed unchanged at both levels.
   The model of the PHV wait, the specification and the review table (R13 to R17) follow the RTL.
-- CI: `.ci/run` with an empty HOME passed 24 of 24 in 1,449 s on a clean clone of commit `16bc552`, beside the IR runs of the eight copies (not on a quiet machine).
+- CI: `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 1,183 s on a
+  clean clone of commit `50cbe69` on a quiet machine (the commits after it change documents
+  only), and in 1,449 s on `16bc552` beside the IR runs of the eight copies.
 
 Open on `main`, each a row in `signoff/pending`:
 
