@@ -59,6 +59,13 @@ set_input_delay {*}$core -min 0 $head_in
 if {$mode eq "flow"} {
   set_input_delay {*}$core -min -5 $head_in
 }
+# Setup margin at the head's inputs, in the flow only, for the same reason at SS: flat timing's mean
+# arrival lies later than the top's own, and the release-1.1 layout read par_phv[515] into the head's
+# skid at +10.4 ps in the top's sign-off and -1.7 ps flat, behind ten hold buffers. Hold repair keeps
+# the setup slack that the flow sees, so the flow times the data 15 ps later than the budget allows.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max [expr {333.4 + 15}] $head_in
+}
 set_output_delay {*}$core -max 333.4 [get_ports {par_ready tm_ready}]
 set_output_delay {*}$core -min 0 [get_ports {par_ready tm_ready}]
 
