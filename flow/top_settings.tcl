@@ -18,14 +18,16 @@ source $::env(FLOW_DIR)/bumps.tcl
 
 # Grid straps (width, spacing between VDD and VSS, pitch, offset from the core's corner)
 # M6 follows the tile's own M6 straps, so that pins placed clear of the tile's straps are clear of the
-# top's too. M8 and M9 straps over 1 um wide need 1 um between them.
+# top's too. M8 and M9 straps over 1 um wide need 1 um between them. M8 and M9 are 2 um wide, the
+# widest the deck allows for those layers, on a 6 um pitch, which keeps each pair's 5 um inside one
+# bump square's share of the pitch and adds about 8% of M8/M9 metal over 1.6 um on 5.2 um
 set top_m5 {0.504 0.1 5.4 0.3}
 set top_m6 {0.544 0.1 5.4 4.473}
 set top_m7 {0.544 0.128 4.32 0.2}
 # Over the tile row a second set of M7 pairs sits halfway between the first, which doubles the M7
 # that carries the tiles' current down to their M6 trunks; the head's and tail's M7 pins keep their tracks
 set top_m7_tile_shift 2.16
-set top_m8 {1.6 1.0 5.2 0.5}
-set top_m9 {1.6 1.0 5.2 0.5}
+set top_m8 {2.0 1.0 6.0 0.5}
+set top_m9 {2.0 1.0 6.0 0.5}
 
 set tap_distance 25
