@@ -19,8 +19,8 @@ source $::env(FLOW_DIR)/bumps.tcl
 # Grid straps (width, spacing between VDD and VSS, pitch, offset from the core's corner)
 # M6 follows the tile's own M6 straps, so that pins placed clear of the tile's straps are clear of the
 # top's too. M8 and M9 straps over 1 um wide need 1 um between them. M8 and M9 are 2 um wide, the
-# widest the deck allows for those layers, on a 6 um pitch, which keeps each pair's 5 um inside one
-# bump square's share of the pitch and adds about 8% of M8/M9 metal over 1.6 um on 5.2 um
+# widest the deck allows for those layers, on a 6 um pitch (a pair takes 5 um), which adds about 8% of
+# M8/M9 metal over 1.6 um straps on a 5.2 um pitch
 set top_m5 {0.504 0.1 5.4 0.3}
 set top_m6 {0.544 0.1 5.4 4.473}
 set top_m7 {0.544 0.128 4.32 0.2}
