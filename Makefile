@@ -245,17 +245,17 @@ sign-off-scripts-selftest:
 
 # Full sign-off: every level from the sources to GDS, the sign-off command at each level, tile first,
 # then the project's own scripts. The tile's sign-off runs beside the top's layout, and the tile's IR
-# runs at the eight bump alignments beside the top's sign-off; each side's log is printed once it ends.
-# A failing step does not stop the ones after it; the target fails at the end if any step failed.
+# runs at the eight bump alignments after the top's sign-off: beside it, their simulator builds and the
+# top's IR analysis (11 GB) ran the 47 GB machine out of memory. A failing step does not stop the ones
+# after it; the target fails at the end if any step failed.
 .PHONY: signoff
 signoff: $(TILE)/final.gds
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
 	signoff run signoff/phv_tile.toml --out $(SIGNOFF_OUT)/phv_tile > $(SIGNOFF_OUT)/phv_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) gds || status=1; \
 	wait $$tile || status=1; cat $(SIGNOFF_OUT)/phv_tile.log; \
-	$(MAKE) ir-copies > $(SIGNOFF_OUT)/ir_copies.log 2>&1 & copies=$$!; \
 	signoff run signoff/phv_top.toml --out $(SIGNOFF_OUT)/phv_top || status=1; \
-	wait $$copies || status=1; cat $(SIGNOFF_OUT)/ir_copies.log; \
+	$(MAKE) ir-copies || status=1; \
 	$(MAKE) -k -j3 -Otarget sign-off-scripts || status=1; \
 	for level in phv_tile phv_top; do \
 	  $(MAKE) check-scan LEVEL=$$level || status=1; \
