@@ -55,6 +55,13 @@ set_input_delay {*}$core -min 0 $west
 set east [get_ports {phv_out_valid phv_out_thread phv_out_data* pay_out*}]
 set_output_delay {*}$core -max 380.4 $east
 set_output_delay {*}$core -min 0 $east
+# East load in the flow only. At the top the last tile's PHV outputs run up to 90 um to two of the tail's
+# registers, about 20 fF, and release-1.1 sign-off read 0.327 ns of slew against 0.32 on
+# u_tile_7/phv_out_data[118], whose driver the tile had sized for the 4 fF budget. The flow sizes the east
+# drivers for 24 fF, so that every copy meets the slew limit wherever it stands in the row.
+if {$mode eq "flow"} {
+  set_load 24 $east
+}
 
 # North edge: operand columns
 set north [get_ports {opd_valid opd_thread opd_data*}]
