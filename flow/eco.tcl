@@ -2,13 +2,20 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(IN_DB)
-load_constraints 1
 set reports $::env(REPORT_DIR)
 
+# The port budgets count from the register whose clock arrives nearest the mean, chosen when the
+# constraints are read. Read before extraction, the choice went by wires of no delay: at the top it fell
+# on a register whose routed clock came 14 ps after the one that sign-off chooses on extracted wires,
+# so the flow read the scan inputs into the tiles 14 ps better than sign-off did (release-1.1 release
+# run: +7.3 ps against -6.7 ps on u_tile_6/scan_in[12] at FF). The constraints are read on extracted wires.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-# Sign-off read the top's head input paths 4.4 ps worse than this extraction does, so the top keeps
-# more hold in hand than the tile
-set eco_hold_margin [expr {$::env(LEVEL) eq "phv_top" ? 6 : 2}]
+extract_parasitics -for_timing -ext_model_file $rules
+load_constraints 1
+# Sign-off reads the top's input paths worse than this extraction does (4.4 ps on the head's inputs at
+# release 1.1's first top build; 5.9 ps on u_tile_6/scan_in[12] in its release run, of which 2.3 ps came
+# from a reference register of its own), so the top keeps more hold in hand than the tile
+set eco_hold_margin [expr {$::env(LEVEL) eq "phv_top" ? 9 : 2}]
 with_hold_cells {
   repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules] \
     -route_args [list -output_drc $reports/eco_drc.rpt]
