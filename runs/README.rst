@@ -633,3 +633,73 @@ decided something is linked in the last column.
      - 
      - 4,466 (own cells)
      - `Hold buffers of the top <top_hold.rst>`_
+   * - SO13
+     - tile
+     - sign-off, whole, on R30 with the configuration naming ``u_tile_5``; its reports were lost with the build machine before they were recorded, so no figure of it is given
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R32
+     - top
+     - ECO, final, on R30's tile, with the head's inputs timed 15 ps later in the flow and 2 um M8 and M9 straps on a 6 um pitch; 12,730 hold buffers
+     - +1.1
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 82,080
+     - `Hold buffers of the top <top_hold.rst>`_
+   * - SO14
+     - top
+     - sign-off, placement to IR, on R32; slack passes; IR did not run, since the feed points still stood on the old M9 straps (regenerated at ``a257ae6``)
+     - +12.0
+     - 0
+     - +4.7
+     - 
+     - 
+     - 4,333 (own cells)
+     - `M9 over the whole top <top_grid.rst>`_
+   * - SO15
+     - tile
+     - release-run attempt on a clean clone of ``d9f068e``: sign-off, whole, on R30 rebuilt; OPEN on ``ir`` alone (3.06% VDD on ``u_tile_5``, 2.72% VSS), 27 passed, record 19 of 19
+     - +33.1
+     - 0
+     - +4.6
+     - 
+     - 0
+     - 5,383 (58.0%)
+     - `Release 1.1 <release_1_1.rst>`_
+   * - SO16
+     - top
+     - release-run attempt on a clean clone of ``d9f068e``, on R32 rebuilt: 18 checks passed up to power; ``electrical`` FAILED (3 pins over 0.32 ns at SS, worst 0.330 ns, on one net from ``u_tile_7/phv_out_data[118]`` to the tail); the run was killed by the machine's memory during ``ir``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.1 <release_1_1.rst>`_
+   * - R33
+     - tile
+     - ECO, final, with the east outputs loaded at 24 fF in the flow (no driver changed at placement); release run
+     - +33.3
+     - 0
+     - +2.7
+     - 
+     - 0
+     - 5,393
+     - `Release 1.1 <release_1_1.rst>`_
+   * - R34
+     - top
+     - ECO, final, on R33's tile; release run; 12,776 hold buffers; the first ECO round put 1,659 buffers on 1,658 nets for slew
+     - +0.8
+     - 0
+     - +5.8
+     - 
+     - 0
+     - 82,397
+     - `Release 1.1 <release_1_1.rst>`_

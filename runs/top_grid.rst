@@ -45,3 +45,41 @@ stays in ``signoff/pending``. The layers left are M7 over the tiles, which the t
 also use, and wider M9 (2 um, the layer's widest, for about 8% more metal). Neither was run. The
 routed top had no router marker and met timing at both corners after the ECO stage; DRC of the
 new grid is judged in the release sign-off.
+
+M8 and M9 at 2 um on release 1.1
+--------------------------------
+
+On the release-1.1 layouts the top read 0.61% on VDD and 0.82% on VSS (top sign-off run 12, each
+tile counted at the 31.46 mW of its own run), still over the 0.6% share. Of what this record left
+untried, M8 and M9 now run 2 um wide, the widest the deck allows for them, on a 6 um pitch (from
+1.6 um on 5.2 um), set in the top's grid settings; the feed points that sign-off reads were
+generated again from the routed top, since the M9 straps moved. Over the bump squares of the other
+net the straps are cut as before (192 cuts, 288 M9 pieces and 736 M8-M9 vias dropped on layout R32).
+
+More M7 over the tiles was not run. Over the tile row M7 already carries two sets of 0.544 um pairs,
+one pair every 2.16 um, which is 56% of the layer there; the top's signals that cross the tiles
+route on M7 too, and wider straps would leave them under half of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Top grid, release 1.1
+     - VDD
+     - VSS
+     - Run
+   * - M8 and M9 1.6 um on a 5.2 um pitch (layout R31)
+     - 0.61%
+     - 0.82%
+     - top sign-off run 12
+   * - M8 and M9 2 um on a 6 um pitch (layout R34, on R33's tile)
+     - 0.61%
+     - 0.65%
+     - top sign-off run 18
+
+The VSS peak moved from a clock leaf buffer in the head's north-east corner into ``u_tile_3``
+beside the VDD peak: both now lie at mid-height in ``u_tile_3``, 24 um west of the VDD bump at
+(375, 75), at 3.85 mV on VDD and 4.12 mV on VSS. The wider straps took VSS down by a fifth and
+left VDD where it was, which points below M8 for the rest of the VDD drop: M7 and the tiles' own
+M6 trunks between the bumps (not analysed further). The share stays missed by 0.011 points on VDD and 0.054 on VSS, and the row
+stays in ``signoff/pending``.

@@ -214,3 +214,38 @@ On the virus run (top run 12, ``checks/power_breakdown.py --level top``), the to
 25.67 mW against 27.88 mW at release 1.0: the hold buffers 4.35 mW against 6.93 mW, the head
 5.21 mW against 5.28 mW, and the port buffers 8.75 mW against 8.00 mW (the rise was not analysed;
 the tiles' ``opd`` outputs now reach the top's port buffers without a buffer of their own).
+
+Setup margin at the head's inputs
+---------------------------------
+
+Flat timing on the release-1.1 layouts (tile run 11, top run 12) read -1.7 ps of setup at SS in
+func on ``par_phv[515]`` into ``u_head.skid_entry[0].slice[16].data[3]``, where the top's own
+sign-off read +10.4 ps at worst: hold repair after global routing had put ten hold buffers (about
+250 ps at SS) on that input, and flat timing counts the input delay from the mean clock arrival of
+all registers, the tiles' included, while the top counts from its own. The constraints now time the
+head's inputs 15 ps later for setup in the flow alone, so that hold repair leaves that much setup
+in hand; sign-off's modes read the budget as before.
+
+On R30's tile the top built so (R32) ended the ECO stage at +1.1 ps of setup and +6.5 ps of hold in
+the flow's view, with 12,730 hold buffers (12,493 at R31). Hold repair after global routing again
+stopped at its buffer cap with hold still missed, and the ECO stage closed it.
+
+The reference register of the port budgets
+------------------------------------------
+
+The top's sign-off in the release-1.1 release run on commit ``2e3afad`` (top run 18, layout R34)
+failed hold at FF by 6.7 ps, in both modes, on 113 of 23,050 endpoints: the scan inputs into the
+tiles, worst ``scan_in[132]`` into ``u_tile_6/scan_in[12]``, where the flow's ECO stage had ended at
++5.8 ps of hold. The port budgets count from the register whose clock arrives nearest the mean,
+which the constraints choose when they are read. The ECO stage read them before extraction, on
+wires of no delay, and chose ``tile_reset_n[4]``, whose routed clock arrives at 251.3 ps at FF;
+sign-off, reading them on its extracted wires, chose a skid register of the head at 237.3 ps. Timed
+on sign-off's own parasitics, the flow's session read +7.3 ps on that path, 14.0 ps better than
+sign-off, and exactly the two registers' difference.
+
+With the constraints read on extracted wires, the flow chooses a head register at 235.0 ps and
+reads -0.8 ps on the same path; the 5.9 ps left against sign-off's -6.7 ps come from the two
+extractions and the choice (2.3 ps). The ECO stage now reads the constraints after extraction, at
+both levels, and keeps 9 ps of hold in hand at the top (6 ps before). The tile's worst hold path in
+the same run, ``pay_in[186]`` into the west payload register, read +1.1 ps in the flow so and
++0.2 ps in sign-off (tile run 17).
