@@ -685,7 +685,7 @@ decided something is linked in the last column.
      - `Release 1.1 <release_1_1.rst>`_
    * - R33
      - tile
-     - ECO, final, with the east outputs loaded at 24 fF in the flow (no driver changed at placement); release run
+     - ECO, final, with the east outputs loaded at 24 fF in the flow (no driver changed at placement); release-run attempt at ``2e3afad``
      - +33.3
      - 0
      - +2.7
@@ -695,11 +695,81 @@ decided something is linked in the last column.
      - `Release 1.1 <release_1_1.rst>`_
    * - R34
      - top
-     - ECO, final, on R33's tile; release run; 12,776 hold buffers; the first ECO round put 1,659 buffers on 1,658 nets for slew
+     - ECO, final, on R33's tile; release-run attempt at ``2e3afad``; 12,776 hold buffers; the first ECO round put 1,659 buffers on 1,658 nets for slew
      - +0.8
      - 0
      - +5.8
      - 
      - 0
      - 82,397
+     - `Release 1.1 <release_1_1.rst>`_
+   * - SO17
+     - tile
+     - release-run attempt on a clean clone of ``2e3afad``: sign-off, whole, on R33; OPEN on ``ir`` alone (3.03% VDD, 2.78% VSS at ``u_tile_5``'s alignment), 27 passed, record 19 of 19
+     - +41.0
+     - 0
+     - +0.2
+     - 
+     - 0
+     - 5,350 (57.7%)
+     - `Release 1.1 <release_1_1.rst>`_
+   * - SO18
+     - top
+     - release-run attempt on a clean clone of ``2e3afad``, on R34: ``slack`` FAILED (hold at FF -6.7 ps on 113 scan inputs into the tiles), ``electrical`` passed (worst slew 0.235 ns), IR 0.61% VDD and 0.65% VSS; stopped during DRC and the timing audit
+     - 
+     - 
+     - -6.7
+     - 
+     - 
+     - 
+     - `Hold buffers of the top <top_hold.rst>`_
+   * - R35
+     - tile
+     - ECO, final, with the constraints read on extracted wires in the ECO stage; release run at ``926f64c``
+     - +37.0
+     - 0
+     - +2.1
+     - 
+     - 0
+     - 5,393
+     - `Release 1.1 <release_1_1.rst>`_
+   * - R36
+     - top
+     - ECO, final, on R35's tile, constraints read on extracted wires and 9 ps of hold kept in hand; release run at ``926f64c``; 11,519 hold buffers
+     - +1.1
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 82,296
+     - `Release 1.1 <release_1_1.rst>`_
+   * - SO19
+     - tile
+     - release run on a clean clone of ``926f64c``: sign-off, whole, on R35; OPEN on ``ir`` alone (3.03% VDD, 2.78% VSS at ``u_tile_5``'s alignment), 27 passed, record 19 of 19
+     - +40.6
+     - 0
+     - +0.9
+     - 
+     - 0
+     - 5,350 (57.7%)
+     - `Release 1.1 <release_1_1.rst>`_
+   * - SO20
+     - top
+     - release run on a clean clone of ``926f64c``: sign-off, whole, on R36; FAIL on ``record`` alone (cell area and wire past 2% of run 14's), open ``ir`` (0.62% VDD, 0.69% VSS) and ``levels``, 27 passed
+     - +12.3
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 4,549 (own cells)
+     - `Release 1.1 <release_1_1.rst>`_
+   * - SO21
+     - top
+     - sign-off, whole, on R36 in the release run's build folder, from ``1c731b6`` with runs 19 and 20 recorded; OPEN on ``ir`` and ``levels``, 28 passed, record 20 of 20
+     - +12.3
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 4,549 (own cells)
      - `Release 1.1 <release_1_1.rst>`_

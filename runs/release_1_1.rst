@@ -67,3 +67,117 @@ Second attempt, commit ``2e3afad``
 
 The ECO stage now reads the constraints after extraction, so that it chooses the reference
 register of the port budgets as sign-off does, and keeps 9 ps of hold in hand at the top.
+
+The release run, commit ``926f64c``
+-----------------------------------
+
+``make signoff`` ran on a clean clone of ``926f64c`` in an empty build folder from 16:11 UTC,
+then ``make handoff`` and ``make handoff-check`` in the same folder. The second attempt's top
+sign-off was still running for its first half hour, and CI (``.ci/run`` on a clean clone of the
+same commit, with an empty HOME) ran beside the tile's sign-off; nothing else ran on the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Step
+     - Time (UTC)
+     - Result
+   * - tile, RTL to GDS (R35)
+     - 16:11 to 16:21
+     - setup +37.0 ps, hold +2.1 ps in the flow; 5,393 um2; no router marker
+   * - tile sign-off (run 19), beside the top's layout
+     - 16:21 to 17:13
+     - SIGNOFF OPEN, 27 passed, open ``ir`` (3.03% VDD at ``clkbuf_0__07709_`` (4.8, 64.0), 2.78%
+       VSS at ``clkbuf_0__07720_`` (4.7, 90.7), at ``u_tile_5``'s alignment); setup +40.6 ps,
+       hold +0.9 ps (FF, ``pay_in[70]`` into the west payload register); clock slew 41.4 ps;
+       power 31.34 mW; mutants 30 of 30 and 20 of 20; coverage 100% and 100%; ``record`` 19 of
+       19; the bench's runs took 48 s in all
+   * - top, synthesis to GDS (R36)
+     - 16:21 to 16:44
+     - setup +1.1 ps, hold +9.1 ps in the flow; 37,051 placed cells, 11,519 of them hold
+       buffers; no router marker
+   * - top sign-off (run 20)
+     - 17:13 to 17:57
+     - SIGNOFF FAIL, 27 passed, failed ``record``, open ``ir`` (0.62% VDD, 0.69% VSS) and
+       ``levels``: the top's cell area (4,549.4 um2 against 4,332.9) and wire (587,944 um against
+       539,831) had moved past the record's 2%. Every other check passed: setup +12.3 ps (SS),
+       hold +8.2 ps (FF), 42 of 42 slack items; ``electrical``; the timing audit (``sdc``,
+       ``clocks``, ``constrained``, ``exceptions``); DRC and LVS; mutants 29 of 30 and 20 of 20;
+       power 277.09 mW with each tile at the 31.34 mW of run 19; the bench's runs took 51 s in all
+   * - the tile's IR at the eight bump alignments, after the top's sign-off
+     - 17:57 to 19:02
+     - 2.28% to 3.03% on VDD and 2.00% to 2.98% on VSS, worst ``u_tile_5`` on VDD and
+       ``u_tile_0`` on VSS (one ``--only power,ir`` run per copy, four at a time)
+   * - the project's scripts, three at a time
+     - 19:02 to 19:28
+     - flat timing passes in both modes at both corners: func SS +5.5 / +18.8 ps, FF +180.1 /
+       +5.1 ps; shift SS +956.8 / +18.8 ps, FF +1128.1 / +5.1 ps (setup / hold); over the tile
+       boundaries setup +77.3 ps (SS) and hold +14.2 ps (FF); skew 29.9 ps in a tile and 54.3 ps
+       across the hierarchy, port registers within 19.3 ps of the mean in the tile and 34.4 ps
+       flat (149 of 12,079 past the 30 ps aim); SLVT 0% at both levels; ``ir_sum`` fails as
+       listed (3.65% VDD on ``u_tile_5``, 3.67% VSS on ``u_tile_0``); IR maps drawn
+   * - scan shift and the four-state reset check, both levels
+     - 19:28 to 19:31
+     - pass: 20 tile chains (7,608 scan flops), 175 top chains (65,908 scan flops in all, at most
+       381 flops a chain)
+   * - ``make handoff``
+     - 19:31 to 19:34
+     - GDS, LEF, netlists, Liberty, SPEF and SDC of both levels
+   * - ``make handoff-check``
+     - 19:34 to 19:40
+     - every level, mode and corner agrees with sign-off; tile setup 37.7 ps against 40.6 ps,
+       hold 2.0 ps against 0.9 ps; top setup 16.1 ps against 12.3 ps, hold 9.1 ps against 8.2 ps
+
+``make signoff`` exited with status 2, because the top's ``record`` failed in run 20 and
+``ir_sum`` fails as its row in ``signoff/pending`` says. The top's cell area and wire had moved
+past the record's 2% since the figures of run 14: the ECO stage's first two rounds put about
+3,000 buffers on nets into or over the tiles for slew, and its hold repair now counts from the
+reference register that sign-off chooses. Commit ``1c731b6`` records the figures of runs 19 and
+20, and the top's whole sign-off ran again on the same layouts, in the same build folder, from
+that commit (run 21, 18:44 to 19:35, beside the tile's IR runs and the scripts): SIGNOFF OPEN,
+28 passed, open ``ir`` (0.62% VDD, 0.69% VSS, as in run 20) and ``levels``; ``record`` passed (20
+of 20); every other verdict and figure as in run 20. The whole release run was not repeated.
+
+The report excerpts are ``runs/excerpts/phv_tile_signoff_19.txt``, ``phv_top_signoff_20.txt`` and
+``phv_top_signoff_21.txt``; ``flat_timing_release_1_1.txt`` and ``skew_release_1_1.txt`` hold lines
+that this run printed. The IR maps, the layout pictures and the placement by unit in
+``doc/images`` were drawn from this run's layouts and sign-off outputs.
+
+Against release 1.0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (runs 9 and 10)
+     - Release 1.1 (runs 19 and 20/21)
+   * - virus power per tile
+     - 36.50 mW
+     - 31.34 mW
+   * - virus power in all
+     - 319.84 mW
+     - 277.09 mW
+   * - tile IR drop, worst alignment
+     - 4.18% VDD, 3.76% VSS
+     - 3.03% VDD, 2.98% VSS
+   * - top IR drop
+     - 0.71% VDD, 0.81% VSS
+     - 0.62% VDD, 0.69% VSS
+   * - sum of the two
+     - 4.89% VDD, 4.57% VSS
+     - 3.65% VDD, 3.67% VSS
+   * - tile setup / hold
+     - +38.7 / +1.0 ps
+     - +40.6 / +0.9 ps
+   * - top setup / hold
+     - +15.0 / +6.7 ps
+     - +12.3 / +8.2 ps
+   * - top's hold buffers
+     - 17,547
+     - 11,519
+   * - flat timing, worst setup / hold
+     - +13.4 / +6.2 ps
+     - +5.5 / +5.1 ps

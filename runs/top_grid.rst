@@ -76,10 +76,18 @@ route on M7 too, and wider straps would leave them under half of it.
      - 0.61%
      - 0.65%
      - top sign-off run 18
+   * - M8 and M9 2 um on a 6 um pitch (layout R36, on R35's tile: the release run)
+     - 0.62%
+     - 0.69%
+     - top sign-off run 20
 
-The VSS peak moved from a clock leaf buffer in the head's north-east corner into ``u_tile_3``
-beside the VDD peak: both now lie at mid-height in ``u_tile_3``, 24 um west of the VDD bump at
-(375, 75), at 3.85 mV on VDD and 4.12 mV on VSS. The wider straps took VSS down by a fifth and
-left VDD where it was, which points below M8 for the rest of the VDD drop: M7 and the tiles' own
-M6 trunks between the bumps (not analysed further). The share stays missed by 0.011 points on VDD and 0.054 on VSS, and the row
-stays in ``signoff/pending``.
+On R34 both peaks lay at mid-height in ``u_tile_3``, 24 um west of the VDD bump at (375, 75), at
+3.85 mV on VDD and 4.12 mV on VSS: the wider straps took VSS down by a fifth there and left VDD
+where it was, which points below M8 for the rest of the tile row's drop (M7 and the tiles' own M6
+trunks between the bumps; not analysed further). On R36, the release run's top, whose ECO stage
+keeps 9 ps of hold in hand (see *Hold buffers of the top*), both peaks moved into the head: VDD
+0.616% (3.88 mV) at the clock leaf buffer ``clkbuf_leaf_41_clk`` at (8.2, 73.2) and VSS 0.695%
+(4.38 mV) at ``clkbuf_leaf_28_clk`` at (22.3, 133.4), both in the head's region west of the tile
+row (40 um wide), which holds the skids and most hold buffers of the head's inputs, as at run 12's
+VSS peak. The current drawn around them was not analysed further. The share stays missed, by 0.016
+points on VDD and 0.095 on VSS in the release run, and the row stays in ``signoff/pending``.

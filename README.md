@@ -10,66 +10,86 @@ slow corner (SS, 0.63 V, 100 C).
 
 ![Tile placement by unit, with the M5 and M6 straps](doc/images/tile_units.png)
 
-The tile's placement by unit on the release-1.1 layout (R30): the PHV enters at the west edge and
-leaves at the east, the crossbar sits in the north-west under its operand pins, the five PHV
-entries fill the middle band (centre at x 57.3 um, where release 1.0's copies had theirs at
-53.2 um) with the merge beside and east of them and over the result pins in the south, and the
+The tile's placement by unit on the release-1.1 layout (R35, the release run): the PHV enters at
+the west edge and leaves at the east, the crossbar sits in the north-west under its operand pins,
+the five PHV entries fill the middle band (centre at x 49.7 um, where release 1.0's copies had
+theirs at 53.2 um) with the merge beside and east of them and over the result pins in the south, and the
 payload's two stages lie in the south-west. The routed tile is in
 [doc/images/tile.png](doc/images/tile.png) and the top in [doc/images/top.png](doc/images/top.png),
-both of the release-1.1 layouts, as are the IR maps below.
+both of the release run's layouts, as are the IR maps below.
 
 ## Status
 
-**No release is signed off: both miss the static IR drop.** Release 1.0 is commit `e62983a`,
-tagged `v1.0`, and the table below gives its release run ([Release 1.0](runs/release_1_0.rst)):
-one `make signoff` on a clean clone in an empty build folder (tile sign-off run 9, top sign-off
-run 10), then `make handoff` and `make handoff-check`. To build it again, clone the repository,
-`git checkout v1.0` and run `make signoff` there.
+**No release is signed off: both miss the static IR drop.** The design is not signed off on IR at
+either level, in release 1.0 or in release 1.1.
 
-Release 1.1 is in progress on `main`. It lowers the virus current at its cause at both levels,
-with the function, the clocks, the testbench and the timing targets unchanged: the PHV waits in
-five rotating entries instead of five copies, the operand, bypass and read-back outputs lose
-their port buffers, the clock tree stage repairs on the right wire values and gives most gated
-clocks a smaller root, the tile's M5 risers are 0.6 um, and the top repairs hold only on routed
-estimates ([Virus power cuts of release 1.1](runs/virus_cuts.rst),
-[Hold buffers of the top](runs/top_hold.rst), [Power breakdown of release 1.0](runs/power_breakdown.rst)).
-Its layouts are built at commit `0a500f7`, and each level's sign-off was run on them, the tile's
-whole and the top's in part, with the figures recorded at `16bc552` (the table's last column).
-Its release run (`make signoff` on a clean clone, then the hand-off) has not been made, and
-`v1.1` is not tagged. The tile's IR drop stays open after this third approach, and the
-design is not signed off on IR at either level.
+Release 1.1 is tagged `v1.1`, on the commit that records its release run, and the table below
+gives that run beside release 1.0's ([Release 1.1](runs/release_1_1.rst)): `make signoff` on a clean clone of commit
+`926f64c` in an empty build folder (tile sign-off run 19, top sign-off run 20), then `make handoff`
+and `make handoff-check`; the commits after `926f64c` change the records, the documents and the
+committed pictures only. The top's run 20 failed only its figure record, since the top's cell
+area and wire had moved past the record's 2%: with the figures of runs 19 and 20 recorded (commit
+`1c731b6`), the top's whole sign-off was run again on the same layouts (run 21). Release 1.1
+lowers the virus current at its cause at both levels, with the function, the clocks, the
+testbench and the timing targets unchanged: the PHV waits in five rotating entries instead of five
+copies, the operand, bypass and read-back outputs lose their port buffers, the clock tree stage
+repairs on the right wire values and gives most gated clocks a smaller root, the tile's M5 risers
+are 0.6 um, the top's M8 and M9 straps are 2 um, and the top repairs hold only on routed estimates
+([Virus power cuts of release 1.1](runs/virus_cuts.rst), [Hold buffers of the top](runs/top_hold.rst),
+[M9 over the whole top](runs/top_grid.rst), [Power breakdown of release 1.0](runs/power_breakdown.rst)).
 
-On the release-1.1 layouts (tile R30, top R31, commit `0a500f7` and its records):
+Release 1.0 is commit `e62983a`, tagged `v1.0` ([Release 1.0](runs/release_1_0.rst)). To build
+either release again, clone the repository, `git checkout v1.0` (or `v1.1`) and run `make signoff`
+there.
 
-- The tile's whole sign-off (run 11) is OPEN on `ir` alone, 26 checks passed: setup +33.1 ps,
-  hold +4.6 ps, clock slew 42.7 ps, DRC and LVS, the mutants and coverage. Its virus power is
-  31.46 mW, from 36.50 mW at release 1.0.
-- The top's sign-off was run on placement, size, routing, parasitics, slack, power and IR only
-  (run 12): slack passes in both modes (setup +10.4 ps, hold +6.9 ps), its IR drop is 0.61% on
-  VDD and 0.82% on VSS against 0.6%, and its power 277.35 mW. The rest of its checks (timing
-  audit, DRC, LVS, mutants and the figure record) wait for the release run.
-- The tile's IR drop at all eight bump alignments: 2.15% to 3.06% on VDD and 1.93% to 3.01% on VSS, worst `u_tile_5` on VDD and `u_tile_0` on VSS (one `--only power,ir` run per copy; see [Virus power cuts of release 1.1](runs/virus_cuts.rst)). The tile's configuration now names `u_tile_5`; its whole sign-off on that copy waits for the release run.
-- Flat timing over the hierarchy: in both modes at both corners on the sign-off outputs of tile run 11 and top run 12, func at SS fails by 1.7 ps on one head input (`par_phv[515]`, ten hold buffers); every other session passes, and hold at FF over the tile boundaries is +10.8 ps (+9.4 ps on the release-1.0 layouts). Shift mode now times the registers behind clock gates ([Clock gates in flat timing of shift mode](runs/flat_shift_gates.rst)).
-- Skew 26.8 ps in the tile and 53.4 ps across the hierarchy, port registers within 33.7 ps of the
-  mean arrival flat (limit 37 ps; 101 registers past the 30 ps aim), no SLVT cell (`make skew`,
-  `make slvt`).
-- The testbench is locked at release 1.0's three files and passed unchanged at both levels.
-  The model of the PHV wait, the specification and the review table (R13 to R17) follow the RTL.
-- CI: `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 1,183 s on a
-  clean clone of commit `50cbe69` on a quiet machine (the commits after it change documents
-  only), and in 1,449 s on `16bc552` beside the IR runs of the eight copies.
+Closed in release 1.1, in its release run (layouts R35 and R36):
 
-Open on `main`, each a row in `signoff/pending`:
+- The tile's whole sign-off (run 19) is SIGNOFF OPEN on `ir` alone, 27 checks passed: setup
+  +40.6 ps, hold +0.9 ps, clock slew 41.4 ps, port registers within 19.3 ps of the mean arrival,
+  DRC and LVS, the mutants (30 of 30, 20 of 20) and coverage (100% and 100%), its figure record
+  (19 of 19) and the die-area goal. Its virus power is 31.34 mW, from 36.50 mW at release 1.0.
+- The top's whole sign-off (run 21, on the release run's layouts) is SIGNOFF OPEN on `ir` and
+  `levels`, 28 checks passed: slack in both modes at all corners (setup +12.3 ps at SS, hold
+  +8.2 ps at FF), electrical limits (worst slew 0.235 ns), the timing audit (`sdc`, `clocks`,
+  `constrained`, `exceptions`), clock slew 35.0 ps, port registers within 28.5 ps of the mean,
+  DRC and LVS, the mutants (29 of 30, 20 of 20), its figure record (20 of 20) and both die-area
+  goals. Its virus power is 277.09 mW with each tile at run 19's 31.34 mW, from 319.84 mW.
+- The tile's IR drop at all eight bump alignments: 2.28% to 3.03% on VDD and 2.00% to 2.98% on VSS, worst
+  `u_tile_5` on VDD and `u_tile_0` on VSS (one `--only power,ir` run per copy; see
+  [Release 1.1](runs/release_1_1.rst)).
+- The project's own checks in the same run: flat timing passes in both modes at both corners (worst setup
+  +5.5 ps in func at SS, worst hold +5.1 ps at FF, over the tile boundaries +77.3 ps and +14.2 ps);
+  skew 29.9 ps in a tile and 54.3 ps across the hierarchy, port registers within 34.4 ps of the
+  mean arrival flat; no SLVT cell; scan shift through all 175 chains; the four-state reset check
+  at both levels; the hand-off views timed afresh within 4 ps of sign-off (`make handoff-check`).
+- CI: `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 1,247 s on a
+  clean clone of commit `926f64c`, beside the release run's sign-off of the tile.
 
-- The tile's static IR drop: 3.06% on VDD (`u_tile_5`) and 3.01% on VSS (`u_tile_0`) against 1.8%, after three approaches
-  (uniform straps, M6 trunks under the bump rows, the virus current at its cause).
-- The top's static IR drop, 0.61% on VDD and 0.82% on VSS against 0.6%; 2 um M9 and more M7
-  over the tiles were not tried.
-- `levels`, which needs the tile's sign-off to pass, and `ir_sum`: 3.67% on VDD and 3.83% on VSS against 2.4%.
-- Flat timing at SS in func: -1.7 ps on `par_phv[515]`, where hold repair after global routing put
-  ten hold buffers that the top's own timing still reads as met; to be fixed before the release
-  run.
-- The release run of release 1.1, its hand-off and the tag `v1.1`.
+Open, each a row in `signoff/pending`:
+
+- The tile's static IR drop: 3.03% on VDD and 2.78% on VSS at `u_tile_5`'s alignment in tile run
+  19 (2.28% to 3.03% on VDD and 2.00% to 2.98% on VSS over the eight), against 1.8%, after three approaches: uniform straps, M6 trunks
+  under the bump rows, and the virus current at its cause.
+- The top's static IR drop: 0.62% on VDD and 0.69% on VSS against 0.6% (top run 20), both peaks in
+  the head's region, with 2 um M8 and M9; more M7 over the tiles was not tried, since M7 there is
+  already 56% straps and carries the top's signals over the tiles.
+- `levels`, which needs the tile's sign-off to pass, and `ir_sum`: 3.65% on VDD (`u_tile_5`) and 3.67% on VSS (`u_tile_0`) against 2.4%.
+
+Weaknesses of release 1.1, not rows: the top's 11,519 hold buffers were not classed again (at
+layout R28, 4,653 of 12,575 padded paths that met their margin without them), hold repair after
+global routing still stops at its buffer cap, and the clock tree stage's setup repair adds
+buffers of its own; the ECO stage still routes two tile nets again by the names that the
+release-1.0 netlist gave them (`_15548_`, `_08001_`), which now name other nets; the top's flow
+reads input hold up to 5.9 ps better than sign-off even with the reference register chosen on
+extracted wires, which
+the ECO stage covers with 9 ps of margin; the tile's own hold at FF is +0.9 ps, on the payload
+inputs' budget (flat, over the tile boundaries, +14.2 ps); the 24 fF east load that followed the
+first attempt's slew miss changed no tile driver, and why that attempt's top missed the limit was
+not analysed; the top's IR peaks in the head were not analysed; the testbench's runs took 48 s
+at the tile and 51 s at the top, against the 40 s over which sign-off notes that gatesim and
+mutants run slow; the virus power fell to 31.3 mW per tile, not the 26 mW that the plan
+expected; after the top's record was updated, only the top's sign-off was run again, not the
+whole release run.
 
 Closed at release 1.0, in its release run:
 
@@ -91,7 +111,7 @@ Closed at release 1.0, in its release run:
   (`V0.M1.AUX.3` on net `_08001_`) is gone: the ECO stage routes that net again from M2 up, and
   the top's DRC with `--seed 2` passes on this release's layouts.
 
-CI (`.ci/run`, which runs `make ci`) passed at the last landing (commit `1303671`) in 1,545 s on a
+At release 1.0, CI (`.ci/run`, which runs `make ci`) passed at its landing (commit `1303671`) in 1,545 s on a
 clean checkout with an empty HOME. On a clean clone of commit `71b79fd` (the release run's
 records), `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 1,488 s
 (25 minutes) on a quiet machine, and 24 of 24 in 2,059 s (34 minutes) on commit `a94632d` while
@@ -115,15 +135,6 @@ survivors left are selects that the bench sets in other tiles only (a full sweep
 needs about 3,500 more register writes), two that change nothing at the ports, and the register
 port's `issued` held at 1.
 
-Weaknesses on `main`, not rows: 4,653 of the top's 12,575 hold buffers (layout R28) still pad
-paths that meet their margin without them, most on the operand ports, and the clock tree stage's
-setup repair adds 870 of its own; the ECO stage still routes two tile nets again by the names
-that the release-1.0 netlist gave them (`_15548_`, `_08001_`), which now name other nets; the
-top's clock slew, timing audit, DRC and LVS and the scan shift were not run on the release-1.1
-layouts; the testbench's runs took 59 s in all in tile run 11, against the 40 s over which
-sign-off notes that gatesim and mutants run slow; the virus power fell to 31.5 mW per tile, not
-the 26 mW that the plan expected.
-
 Weaknesses at release 1.0, not rows: the top holds 17,547 hold buffers, of which one lies between two tiles and 8,217 pad paths that meet their margin without them (see [Hold buffers of the top](runs/top_hold.rst)); the
 bench's twelve runs took 51 s in all (55 s at the top) in the release run, where `make signoff`
 runs steps side by side, against the 40 s over which sign-off notes that gatesim and mutants run
@@ -131,41 +142,41 @@ slow (about 34 s on a quiet machine); the DRC deck samples windows (36 of 108 at
 the tile, 237 of 1,185 at the top; draws with seeds 3 and 4 at the tile and 2 and 3 at the top
 passed on the release layouts).
 
-| Target | Limit | Release 1.0 (tag `v1.0`, release run) | Release 1.1 layouts on `main` |
+| Target | Limit | Release 1.0 (tag `v1.0`, release run) | Release 1.1 (tag `v1.1`, release run) |
 |---|---|---|---|
-| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress (tile run 9) | 675.04, 675.04 (tile run 11) |
-| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (tile run 9) | +33.1 ps (tile run 11) |
-| Hold at FF, tile | slack >= 0 | +1.0 ps (tile run 9) | +4.6 ps (tile run 11) |
-| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps, 42 of 42 items (top run 10) | +10.4 ps, +6.9 ps, 42 of 42 items (top run 12) |
-| Flat timing across the hierarchy | slack >= 0 | func SS +13.4 / +21.9 ps, FF +183.4 / +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps (`make flat-timing`) | func SS -1.7 ps (open, one head input) / +18.1 ps, FF +171.1 / +4.7 ps; shift SS +948.6 / +18.1 ps, FF +1124.0 / +4.7 ps; over tile boundaries setup +46.0 ps (SS), hold +10.8 ps (FF) (`make flat-timing`) |
-| Skew within a tile | 60 ps | 18.0 ps (`make skew`) | 26.8 ps derated midpoints (tile run 11, `make skew`) |
-| Skew across the hierarchy | 120 ps | 48.5 ps over 65,785 registers (`make skew`) | 53.4 ps over 65,825 registers (`make skew`) |
-| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat, 22.4 ps top (runs 9 and 10, `make skew`) | 15.6 ps tile (tile run 11), 33.7 ps flat, over the 30 ps aim at 101 of 12,079 registers (`make skew`) |
-| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top (runs 9 and 10) | 42.7 ps tile (tile run 11); top not run |
-| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | 58.0% (5,383 um2 of 9,278), outline set by the bump rows |
+| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress (tile run 9) | 675.04, 675.04 (tile run 19) |
+| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (tile run 9) | +40.6 ps (tile run 19) |
+| Hold at FF, tile | slack >= 0 | +1.0 ps (tile run 9) | +0.9 ps (tile run 19) |
+| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps, 42 of 42 items (top run 10) | +12.3 ps, +8.2 ps, 42 of 42 items (top runs 20 and 21) |
+| Flat timing across the hierarchy | slack >= 0 | func SS +13.4 / +21.9 ps, FF +183.4 / +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps (`make flat-timing`) | func SS +5.5 / +18.8 ps, FF +180.1 / +5.1 ps; shift SS +956.8 / +18.8 ps, FF +1128.1 / +5.1 ps; over tile boundaries setup +77.3 ps (SS), hold +14.2 ps (FF) (`make flat-timing`) |
+| Skew within a tile | 60 ps | 18.0 ps (`make skew`) | 29.9 ps derated midpoints (`make skew`) |
+| Skew across the hierarchy | 120 ps | 48.5 ps over 65,785 registers (`make skew`) | 54.3 ps over 65,825 registers (`make skew`) |
+| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat, 22.4 ps top (runs 9 and 10, `make skew`) | 19.3 ps tile (tile run 19), 34.4 ps flat, over the 30 ps aim at 149 of 12,079 registers (`make skew`), 28.5 ps top (top run 21) |
+| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top (runs 9 and 10) | 41.4 ps tile, 35.0 ps top (runs 19 and 21) |
+| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | 57.7% (5,350 um2 of 9,278), outline set by the bump rows |
 | Tile die area (goal) | 9,900 um2 | 9,699 um2 | 9,705 um2 |
 | Top die area (goal) | 114,000 um2 | 111,889 um2 | 111,897 um2 |
-| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | 23,414 synthesized, 33,259 placed |
-| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | 9,796 synthesized (36,400 placed, 12,493 of them hold buffers) |
+| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | 23,409 synthesized, 32,749 placed |
+| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | 9,795 synthesized (37,051 placed, 11,519 of them hold buffers) |
 | SLVT share per level | 28% | 0% at both levels (`make slvt`) | 0% at both levels (`make slvt`) |
-| Virus power | (none) | 36.50 mW per tile, 319.84 mW in all | 31.46 mW per tile (tile run 11), 277.35 mW in all (top run 12) |
-| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6` (open) | 3.06% VDD on `u_tile_5`, 3.01% VSS on `u_tile_0`, the worst of all eight; `u_tile_6` 2.60% and 2.36% (tile run 11 and one `--only power,ir` run per copy) (open) |
-| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS (open) | 0.61% VDD, 0.82% VSS (top run 12, open) |
-| Sum of the two drops | 2.4% | 4.89% VDD, 4.57% VSS (open) | 3.67% VDD (`u_tile_5`), 3.83% VSS (`u_tile_0`) (`make ir-sum`, open) |
-| Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) | not run on these layouts |
+| Virus power | (none) | 36.50 mW per tile, 319.84 mW in all | 31.34 mW per tile (tile run 19), 277.09 mW in all (top run 21) |
+| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6` (open) | 3.03% VDD on `u_tile_5`, 2.98% VSS on `u_tile_0`, the worst of all eight (tile run 19 and one `--only power,ir` run per copy) (open) |
+| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS (open) | 0.62% VDD, 0.69% VSS (top run 21, open) |
+| Sum of the two drops | 2.4% | 4.89% VDD, 4.57% VSS (open) | 3.65% VDD (`u_tile_5`), 3.67% VSS (`u_tile_0`) (`make ir-sum`, open) |
+| Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) |
 | Channels between tiles | 10 um | 6.13 um | 6.07 um |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels (tile run 11; the top's testbench on the same RTL) |
-| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 by the design's own testbench alone), 29/30 and 20/20 at the top | 30/30 and 20/20 at the tile (29/30 by its own testbench alone, tile run 11), 29/30 and 20/20 at the top (testbench run on the same RTL) |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels (runs 19 and 21) |
+| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 by the design's own testbench alone), 29/30 and 20/20 at the top | 30/30 and 20/20 at the tile (29/30 by its own testbench alone), 29/30 and 20/20 at the top (runs 19 and 21) |
 
-The tile's drop at each of the eight alignments is in [Tile grid](runs/tile_grid.rst) for release 1.0 and in [Virus power cuts of release 1.1](runs/virus_cuts.rst) for the release-1.1 tile. Per-rail
-IR maps of the virus run on the release-1.1 layouts: [tile VDD](doc/images/ir_phv_tile_VDD.png),
-[tile VSS](doc/images/ir_phv_tile_VSS.png) (as `u_tile_6`, tile run 11),
-[top VDD](doc/images/ir_phv_top_VDD.png), [top VSS](doc/images/ir_phv_top_VSS.png) (top run 12). Report excerpts are in
+The tile's drop at each of the eight alignments is in [Tile grid](runs/tile_grid.rst) for release 1.0 and in [Release 1.1](runs/release_1_1.rst) for release 1.1. Per-rail
+IR maps of the virus run in the release-1.1 release run: [tile VDD](doc/images/ir_phv_tile_VDD.png),
+[tile VSS](doc/images/ir_phv_tile_VSS.png) (as `u_tile_5`, tile run 19),
+[top VDD](doc/images/ir_phv_top_VDD.png), [top VSS](doc/images/ir_phv_top_VSS.png) (top run 20). Report excerpts are in
 `runs/excerpts/`, the run table and records in [runs/](runs/README.rst).
 
 ## Layout
 
-| Level | Die (um), release 1.0 | Die (um), release 1.1 layouts | Core (um), release 1.1 layouts |
+| Level | Die (um), release 1.0 | Die (um), release 1.1 | Core (um), release 1.1 |
 |---|---|---|---|
 | `phv_tile` | 83.54 x 116.10 | 83.59 x 116.10 | 81.43 x 113.94 |
 | `phv_top` | 786.35 x 142.29 | 786.40 x 142.29 | 784.24 x 140.13 |
