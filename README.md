@@ -63,7 +63,8 @@ Closed in release 1.1, in its release run (layouts R35 and R36):
   mean arrival flat; no SLVT cell; scan shift through all 175 chains; the four-state reset check
   at both levels; the hand-off views timed afresh within 4 ps of sign-off (`make handoff-check`).
 - CI: `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 1,247 s on a
-  clean clone of commit `926f64c`, beside the release run's sign-off of the tile.
+  clean clone of commit `926f64c`, beside the release run's sign-off of the tile, and in 1,203 s
+  on a clean clone of `5ee853c` (the release records) on a quiet machine.
 
 Open, each a row in `signoff/pending`:
 
