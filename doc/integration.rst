@@ -5,7 +5,7 @@ nantokite-phv integration notes
 ``phv_top`` goes to the chip as one hard block. It holds eight copies of the
 hardened tile ``phv_tile`` in a row, ``u_tile_0`` at the west, with the head
 and the register port in the top's own logic at the west end and the tail at
-the east end. The die is 786.35 by 142.29 um. Signals route on M1 to M7 and
+the east end. The die is 786.40 by 142.29 um. Signals route on M1 to M7 and
 leave at all four edges, M8 and M9 carry power only, and the supply enters
 only through bumps that land on the block's own M9. All targets are at the
 slow corner (SS, 0.63 V, 100 C).
@@ -119,20 +119,20 @@ Clocks
    * - ``clk``
      - 740.7 ps (1.35 GHz)
      - 10 ns
-     - 414.7 ps
-     - 48.5 ps over 65,785 registers
+     - 405.5 ps
+     - 54.3 ps over 65,825 registers
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
-     - 135.0 ps
-     - 3.0 ps over 89 registers
+     - 121.3 ps
+     - 2.9 ps over 89 registers
 
 The two clocks are asynchronous in both modes, and each has 22 ps of setup
 and 8 ps of hold uncertainty. Every crossing between them lies inside the
 register port and its reset synchronizers and is bounded at 1.4 ns there,
 so the chip needs no phase relation between them. The arrivals are the
 derated midpoints that the project's skew script (``make skew``) found on
-the outputs of tile sign-off run 9 and top sign-off run 10 (release 1.0). They are the
+the outputs of tile sign-off run 19 and top sign-off run 20 (release 1.1). They are the
 block's insertion delays, which the chip's clock tree balances against, and
 the hand-off constraints below hold them as numbers for each corner.
 
@@ -146,7 +146,8 @@ low. They can be asserted and released at any time, because each passes
 through a synchronizer that asserts at once, and any pulse resets its whole
 domain. The two are independent and can be asserted and released in any
 order. Both clocks must run while a reset is asserted, because every flop
-after the synchronizers resets on a clock edge. At power-up both resets are
+after the synchronizers resets on a clock edge. Outside reset either clock may
+stop while no register access is in flight. At power-up both resets are
 asserted together. Data outputs have no reset and are unknown until their
 first load.
 
@@ -255,7 +256,7 @@ the spacing between the two.
    * - tile
      - M5
      - south to north
-     - 0.504
+     - 0.6
      - 0.1
      - 5.4
    * - tile
@@ -292,15 +293,15 @@ the spacing between the two.
    * - top
      - M8
      - west to east
-     - 1.6
+     - 2.0
      - 1.0
-     - 5.2
+     - 6.0
    * - top
      - M9
      - south to north, cut 1 um short of the other net's bump squares
-     - 1.6
+     - 2.0
      - 1.0
-     - 5.2
+     - 6.0
 
 IR drop
 -------
@@ -317,13 +318,12 @@ that the top's M7 to M9 bring each bump's voltage straight down onto the
 tile, and the drop on that path belongs to the top's share. Because the tile
 pitch is no multiple of the bump pitch, the eight copies sit differently
 under the bump columns. Every alignment was run, and the tile's
-configuration uses the worst (``u_tile_6`` at release 1.0, ``u_tile_5`` on the
-release-1.1 tile). The top is fed at points 2 um
-apart along its M9 straps inside the bump squares, and it counts each tile at the power of the
-tile's own sign-off run on the same GDS.
+configuration uses the worst on VDD, ``u_tile_5``'s. The top is fed at
+points 2 um apart along its M9 straps inside the bump squares, and it counts
+each tile at the power of the tile's own sign-off run on the same GDS.
 
-The virus run draws 36.5 mW per tile (tile sign-off run 9) and 27.9 mW in
-the top's own cells (top sign-off run 10; 319.8 mW in all).
+The virus run draws 31.34 mW per tile (tile sign-off run 19) and 277.09 mW
+in all (top sign-off run 20), which leaves 26.4 mW in the top's own cells.
 
 .. list-table::
    :header-rows: 1
@@ -334,30 +334,34 @@ the top's own cells (top sign-off run 10; 319.8 mW in all).
      - VSS
      - Share
      - Run
-   * - tile, fed as ``u_tile_6``
-     - 4.18% (26.3 mV)
-     - 3.11% (19.6 mV)
+   * - tile, fed as ``u_tile_5``
+     - 3.03% (19.1 mV)
+     - 2.78% (17.5 mV)
      - 1.8%
-     - tile sign-off run 9 (release 1.0), on the tile of commit ``e62983a``
+     - tile sign-off run 19 (release 1.1)
+   * - tile, worst of the eight alignments
+     - 3.03% (``u_tile_5``)
+     - 2.98% (``u_tile_0``)
+     - 1.8%
+     - one ``--only power,ir`` run per copy on the tile of run 19
    * - top
-     - 0.71%
-     - 0.81%
+     - 0.62%
+     - 0.69%
      - 0.6%
-     - top sign-off run 10 (release 1.0), on the top of commit ``e62983a``
+     - top sign-off run 20 (release 1.1)
    * - sum
-     - 4.89%
-     - 3.91%
+     - 3.65%
+     - 3.67%
      - 2.4%
-     - the two rows above
+     - the worst alignment of each rail with the top's drop
 
-The drop of each alignment, from one ``--only power,ir`` run per copy, and
-each alignment's sum with the top's drop at the virus power and at 1.25
-times it are in the run record "IR drop over the eight bump alignments".
-The worst sum is 4.91% on VDD at the virus power, 6.13% at 1.25 times,
-against 3%.
-Both levels miss their shares (see "Open items"). Per-rail maps of the virus
-run are in ``doc/images`` (``ir_phv_tile_VDD.png`` and the like), drawn from
-the same two sign-off runs.
+The drop of each alignment, and each alignment's sum with the top's drop at
+the virus power and at 1.25 times it, are in the run record "IR drop over the
+eight bump alignments". The worst sums at 1.25 times the virus power are
+4.56% on VDD and 4.59% on VSS, against 3%. Both levels miss their shares (see
+"Open items"). Per-rail maps of the virus run are in ``doc/images``
+(``ir_phv_tile_VDD.png`` and the like), drawn from tile sign-off run 19 and
+top sign-off run 20.
 
 
 Scan
@@ -385,9 +389,9 @@ of one clock and the block joins no chains, so there are no lockup latches.
      - inverted
    * - tile *k*, chain 19
      - 20\ *k*\ +19
-     - 364
+     - 369
      - ``clk``
-     - not inverted
+     - inverted
    * - top, 13 chains
      - 160 to 172
      - 355
@@ -404,15 +408,16 @@ of one clock and the block joins no chains, so there are no lockup latches.
      - ``reg_clk``
      - inverted
 
-That is 175 chains and 65,868 scan flops, and the longest chain holds 381
+That is 175 chains and 65,908 scan flops, and the longest chain holds 381
 against the specification's 400. In the ``shift`` mode ``scan_en`` is 1,
 which selects the chains and opens every clock gate, and both clocks run at
 10 ns (100 MHz). They can come from one tester clock, since no chain mixes
 them. Outside the block the tester and the chip's route get 5 ns of each
 period in each direction. Shifting does not depend on the resets, and the
 shift check holds both asserted. The project's shift simulation
-(``make check-scan``) passes every chain of the routed netlists of both
-levels with the lengths and polarities above.
+(``make check-scan``) passed every chain of the routed netlists of both
+levels in the release-1.1 release run, 7,608 scan flops in the tile and
+65,908 in all.
 
 
 Views and corners
@@ -487,19 +492,21 @@ same either way, so the registers are timed as sign-off times them.
 
 ``make handoff-check`` loads the hand-off files in a fresh timer session for
 each mode and corner and compares the worst setup and hold slack with the
-sign-off report of the same layout, within 10 ps. On the release layouts
-(tile sign-off run 9, top sign-off run 10) every session passed, the top's
-worst setup at SS reading 12.3 ps against sign-off's 15.0 ps and its worst
-hold at FF 7.0 ps against 6.7 ps.
+sign-off report of the same layout, within 10 ps. On the release-1.1
+layouts (tile sign-off run 19, top sign-off run 20) every session passed.
+The tile's worst setup read 37.7 ps against sign-off's 40.6 ps and its worst
+hold 2.0 ps against 0.9 ps, and the top's 16.1 ps against 12.3 ps and 9.1 ps
+against 8.2 ps.
 
 
 Open items
 ==========
 
-The block is not signed off. In release 1.0 the tile's sign-off (run 9)
-passes every check but the static IR drop. The top's sign-off (run 10),
-built on that tile, passes 28 checks and is open on its IR drop and on the
-levels check (see *Release 1.0* in the run records).
+The block is not signed off. In release 1.1 the tile's sign-off (run 19)
+passes every check but the static IR drop. The top's sign-off on the same
+layouts (run 21, after its figure record was brought up to date) passes 28
+checks and is open on its IR drop and on the levels check (see *Release 1.1*
+in the run records).
 
 .. list-table::
    :header-rows: 1
@@ -509,20 +516,18 @@ levels check (see *Release 1.0* in the run records).
      - Figure
      - Cause
    * - tile IR drop
-     - 4.18% on VDD, 3.11% on VSS against 1.8%, on ``u_tile_6``
-     - The worst cell sits at the east edge in the middle bump row, whose
-       own VDD square lies at the tile's west edge, 80 um away. Current
-       reaches it over the 0.504 um M5 risers from the south band's square,
-       25 um west and 36 um south. Wider risers no longer routed over the
-       crossbar.
+     - 3.03% on VDD (``u_tile_5``), 2.98% on VSS (``u_tile_0``) against 1.8%
+     - Both peaks sit on the west edge at mid-height, at the root buffer of
+       a gated clock of the PHV input register, which loads random data
+       every cycle in the virus run. The current reaches the nearest feed
+       over the 0.6 um M5 risers and M6.
    * - top IR drop
-     - 0.71% on VDD, 0.81% on VSS against 0.6%
-     - The tiles' 292 mW come down from 24 bump squares of each rail. The
-       worst point lies in ``u_tile_3`` at mid-height, 24 um from the
-       nearest VDD square, where the current spreads over M9 and M8 of
-       0.4 ohm a square, M8 at its densest pairs.
+     - 0.62% on VDD, 0.69% on VSS against 0.6%
+     - Both peaks lie in the head's region west of the tile row, at clock
+       leaf buffers among the skids and the hold buffers of the head's
+       inputs. The current drawn there was not analysed further.
    * - IR sum
-     - 4.89% on VDD, 4.57% on VSS against 2.4%
+     - 3.65% on VDD, 3.67% on VSS against 2.4%
      - Each level misses its share.
    * - levels check of the top
      - open

@@ -165,7 +165,8 @@ phv_top
      - 256\ *N* (4,608)
      - ``clk``
      - 40%
-     - north, bits ``[32*N*k +: 32*N]`` above tile *k*
+     - north, bits ``[32*N*k +: 32*N]`` above tile *k*, column *j* of tile
+       *k* in bits 32\ *N*\ *k* + 32\ *j* upward
    * - ``res_data``
      - in
      - 128\ *N* (2,304)
@@ -464,7 +465,8 @@ the same edge clears. From the next edge on it holds, as the table says.
 
 After a core reset ends, stages that were cleared carry thread 0 until the
 head's first slots reach them, so ``opd_thread`` of a tile alternates only
-from then on.
+from then on. The head register resets to an idle egress slot, which reaches
+each tile just before the first ingress slot.
 
 
 Register port
@@ -477,9 +479,11 @@ The port is a four-phase handshake on ``reg_clk``. The requester raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, holds all four
 until ``reg_ack`` rises, then drops ``reg_req``. The port drops ``reg_ack``
 after it sees ``reg_req`` low, and the requester raises the next ``reg_req``
-only after ``reg_ack`` has fallen. ``reg_rdata`` is loaded as ``reg_ack``
+only after ``reg_ack`` has fallen, and the port takes it from the second
+``reg_clk`` edge after the fall. ``reg_rdata`` is loaded as ``reg_ack``
 rises, with the read data for a read and 0 for a write, and holds until the
-next acknowledge. Dropping ``reg_req`` before ``reg_ack`` is not supported.
+next acknowledge. Dropping ``reg_req`` before ``reg_ack`` is not supported
+outside a register port reset.
 
 The port is idle when it holds no captured request, ``reg_ack`` is 0 and the
 core side's done flag is seen low. Edge R0 is the first ``reg_clk`` edge at
@@ -791,8 +795,10 @@ third when ``rst_n`` falls within a flop's setup window of the first.
      - ``opd_valid``, ``dep_ing_valid`` and ``dep_egr_valid`` are 0,
        ``opd_thread`` is 0 and ``byp_sel`` is ``00``. The maps are at
        their reset values and the dependency history is empty.
-   * - from edge E on
-     - ``pay_out`` keeps moving and data outputs hold.
+   * - from edge E+2+k
+     - Tile k's data outputs hold after the one load of "Outputs on idle
+       slots and in reset", and the tail's with tile 7. ``pay_out`` keeps
+       moving.
    * - release
      - The head and tile 0 leave reset first and tile k k edges later.
        ``par_ready`` and ``tm_ready`` rise only after tile 7 has left
@@ -820,11 +826,11 @@ handshake flags. For a register access that overlaps it:
    * - finished (done set) at edge E+1 or earlier
      - acknowledged normally, possibly while the core domain is in reset.
        A read returns the value from before the reset.
-   * - write already sent to the tile
+   * - write already issued (to a tile, INFO or an unmapped address)
      - not repeated, and the tile's reset leaves the register at its reset
        value. ``reg_ack`` rises once, 17 cycles after the issue as for any
        access, which can be while the core domain is still in reset.
-   * - write not yet sent
+   * - write not yet issued
      - carried out once after the reset, so the register keeps the written
        value. ``reg_ack`` rises once, after the reset ends.
    * - read not finished
@@ -838,8 +844,9 @@ A write that overlaps a core reset thus leaves either the reset value or
 the written value, and a read-back after ``reg_ack`` shows which. A read
 returns either the value before the reset or the value after it. For an
 access captured before ``rst_n`` rises, ``reg_ack`` rises by the eighth
-``reg_clk`` edge after ``rst_n`` rises, and for one captured later the
-normal timing applies.
+``reg_clk`` edge after ``rst_n`` rises, or by the ninth when ``rst_n`` falls
+again while the access is waiting out an earlier core reset. For one
+captured later the normal timing applies.
 
 Register port reset
 -------------------
@@ -862,7 +869,10 @@ that the core side had already issued. After ``reg_rst_n`` rises, a
 or held through the reset, is captured by the eighth ``reg_clk`` edge and
 completes as a new access. A requester that holds ``reg_req`` through the
 reset therefore has its access carried out again, even if it was carried
-out before the reset.
+out before the reset. A ``reg_req`` raised while ``reg_rst_n`` is low is
+treated as one held through the reset. A requester that is reset with the
+port may drop ``reg_req``, and change ``reg_we``, ``reg_addr`` and
+``reg_wdata``, from the fall of ``reg_rst_n``.
 
 Both resets
 -----------

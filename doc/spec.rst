@@ -599,7 +599,7 @@ Bumps
 
 Supply enters only through bumps on a 50 um pitch over the whole die, the
 first at 25 um from the south-west corner. VDD stands where the column and
-row numbers add to an even number, and VSS elsewhere. On 786.35 by 142.29 um
+row numbers add to an even number, and VSS elsewhere. On 786.40 by 142.29 um
 that gives 16 columns and 3 rows, 24 VDD and 24 VSS bumps. Each bump lands
 on a 20 um square of M9.
 
