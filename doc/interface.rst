@@ -487,12 +487,16 @@ outside a register port reset.
 
 The port is idle when it holds no captured request, ``reg_ack`` is 0 and the
 core side's done flag is seen low. Edge R0 is the first ``reg_clk`` edge at
-which the request flag takes ``reg_req`` while the port is idle. The
+which the request flag takes ``reg_req`` while the port is idle, and
+``reg_we``, ``reg_addr`` and ``reg_wdata`` are registered with it. The
 request then crosses into ``clk`` through a ``phv_sync``, and the core side
 issues the access on the configuration bus once the core domain is out of
-reset. Every access, to a tile, to the top's own register or to an unmapped
-address, takes a fixed 17 ``clk`` cycles from issue to the done flag, which
-covers the round trip to tile 7. The done flag crosses back through a
+reset. The core side works only on a request that it sees standing. When the
+synchronized request falls, a pending access is dropped, and one already
+issued is finished without setting the done flag. Every access, to a tile,
+to the top's own register or to an unmapped address, takes a fixed 17
+``clk`` cycles from issue to the done flag, which covers the round trip to
+tile 7. The done flag crosses back through a
 ``phv_sync``, and ``reg_ack`` rises with ``reg_rdata`` loaded at the next
 ``reg_clk`` edge.
 
@@ -504,7 +508,7 @@ covers the round trip to tile 7. The done flag crosses back through a
      - Event
    * - R0 (``reg_clk``)
      - The request flag is set. ``reg_we``, ``reg_addr`` and ``reg_wdata``
-       are registered at every edge and stay as the requester holds them.
+       are registered and held until the next request is taken.
    * - C1, C2 (``clk``)
      - The request flag passes the ``phv_sync``.
    * - C3
@@ -855,13 +859,20 @@ Register port reset
 ``reg_clk`` edge after it falls. ``reg_ack`` and ``reg_rdata`` go to 0 and
 the captured request is dropped. While the port is in reset it captures no
 request. The core side's handshake flags are reset through their own
-synchronizer at the third or fourth ``clk`` edge after ``reg_rst_n`` falls.
-An access that the core side has issued (C4) by then is finished, so a
-write reaches its tile and a read fills the read data register, but it is
-not acknowledged. An access not yet issued is dropped. Apart from the cycle
+synchronizer at the third or fourth ``clk`` edge after ``reg_rst_n`` falls,
+and released three or four ``clk`` edges after it rises. An access that the
+core side has issued (C4) when its flags reset is finished, so a write
+reaches its tile and a read fills the read data register, but it is not
+acknowledged. An access not yet issued is dropped. Apart from the cycle
 between C3 and C4, an access waits for its issue only while the core domain
 is in reset. An access in flight when ``reg_rst_n`` falls is thus carried
 out once or not at all, and a read-back shows which.
+
+After a short pulse the flags can be released before the ``reg_clk`` side
+has acted, and a request that the ``reg_clk`` side takes in between is
+dropped there when its reset acts. The core side therefore accepts no
+request after its flags reset until it has seen, through a ``phv_sync``, the
+``reg_clk`` side in reset and out of it again.
 
 PHV traffic, the readies and the maps are not affected, apart from a write
 that the core side had already issued. After ``reg_rst_n`` rises, a
@@ -872,7 +883,9 @@ reset therefore has its access carried out again, even if it was carried
 out before the reset. A ``reg_req`` raised while ``reg_rst_n`` is low is
 treated as one held through the reset. A requester that is reset with the
 port may drop ``reg_req``, and change ``reg_we``, ``reg_addr`` and
-``reg_wdata``, from the fall of ``reg_rst_n``.
+``reg_wdata``, from the fall of ``reg_rst_n``. The request flag then falls at
+the next ``reg_clk`` edge, and the core side drops the access or finishes it
+unacknowledged as above, with the address and data captured at R0.
 
 Both resets
 -----------

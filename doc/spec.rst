@@ -240,8 +240,12 @@ The register port is a four-phase request and acknowledge on ``reg_clk``,
 which is asynchronous to ``clk``. The requester raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and the port captures them
 in ``reg_clk`` registers. The captured request crosses into ``clk`` through a
-``phv_sync``. The captured address, write enable and data cross as held data,
-and the core side registers them only once it sees the synchronized request.
+``phv_sync``. The captured address, write enable and data cross as held data.
+They are registered with the request and held until the next one, and the
+core side uses them only while it sees the synchronized request. When that
+falls, the core side drops an access that it has not issued, and finishes
+an issued one without a done flag, so every done flag belongs to the request
+that it acknowledges.
 
 The core side then carries out the access. ``reg_addr[15:12]`` selects the
 target, 0 for the top's registers and 1 to 8 for tiles 0 to 7. A tile is
@@ -377,7 +381,13 @@ handshake flags are reset by ``reg_rst_n`` and not by ``rst_n``.
 ``reg_rdata`` and the captured request. The core side finishes an access it
 has already started and returns to idle without acknowledging it. PHV traffic
 and the maps are not affected, apart from a write that the core side had
-already started.
+already started. The core side's flags leave reset a few ``clk`` cycles after
+``reg_rst_n`` rises, while the ``reg_clk`` side acts and releases only at its
+own later edges. After a short pulse the ``reg_clk`` side can therefore take
+a request that its own reset then drops. To keep the two sides in step, the
+``reg_clk`` side's reset also crosses into ``clk`` through a ``phv_sync``,
+and after their reset the flags accept no request until they have seen the
+``reg_clk`` side in reset and out of it again.
 
 The timing of both resets at the ports is in *nantokite-phv interface*,
 sections "Core reset" and "Register port reset".
@@ -826,6 +836,7 @@ constraints. The crossings are:
 * the held address, write enable and data into the ``clk`` side's
   registers,
 * the done flag into the ``reg_clk`` side's ``phv_sync``,
+* the ``reg_clk`` side's reset into the ``clk`` side's ``phv_sync``,
 * the read data register into ``reg_rdata``,
 * ``rst_n`` and ``reg_rst_n`` into their synchronizers.
 

@@ -40,6 +40,7 @@ localparam [31:0] INFO = {8'd0, 8'd20, 8'd8, COLUMNS_FIELD};
 
 wire done_sync;
 wire request_sync;
+wire port_ready_sync;
 wire rdata_clk;
 
 reg  request;
@@ -52,6 +53,7 @@ reg  pending;
 reg  issued;
 reg  done;
 reg  overlapped;
+reg  port_reset_seen;
 reg  [4:0] wait_count;
 reg  [31:0] read_data;
 reg  [41:0]  return_data;
@@ -66,7 +68,19 @@ always @(posedge reg_clk) begin
     request <= reg_req & (request | ~done_sync);
 end
 
-always @(posedge reg_clk) begin
+// The access is registered with its request and held until the next capture, so the core side
+// never sees a bus that the requester has let go.
+wire capture = reg_req & ~request & ~done_sync & reg_rst_n;
+wire capture_clk;
+
+phv_clock_gate u_capture_gate (
+  .clk(reg_clk),
+  .enable(capture),
+  .test_enable(scan_en),
+  .gated_clk(capture_clk)
+);
+
+always @(posedge capture_clk) begin
   write_enable <= reg_we;
   address <= reg_addr;
   write_data <= reg_wdata;
@@ -109,15 +123,25 @@ phv_sync u_done_sync (
   .data_out(done_sync)
 );
 
+phv_sync u_port_ready_sync (
+  .clk(clk),
+  .data_in(reg_rst_n),
+  .data_out(port_ready_sync)
+);
+
 // Access sequencing (clk)
-// address, write_enable and write_data are read only while the synchronized request is high.
-wire accept = request_sync & ~request_seen;
+// address, write_enable and write_data are read only while the synchronized request is high, and
+// the access is dropped when it falls, so an access and its done flag belong to one request.
+wire accept = request_sync & ~request_seen & port_reset_seen & port_ready_sync;
 wire busy = wait_count != 5'd0;
-wire issue = pending & core_ready & ~busy;
-wire finish = issued & (wait_count == 5'd1);
+wire issue = pending & request_sync & core_ready & ~busy;
+wire finish = issued & request_sync & (wait_count == 5'd1);
 wire retry = finish & ~write_enable & (overlapped | ~core_ready);
 wire complete = finish & ~retry;
 
+// The handshake flags reset a few clk cycles after reg_rst_n falls, well before the reg_clk side
+// acts, and are released as early. A request that the reg_clk side takes in between is dropped
+// there later, so nothing is accepted until the reg_clk side has been seen in reset and out of it.
 // request_seen resets high so that a request still standing from before the reset is not taken
 // again. wait_count resets to a full access, so an access left on the bus drains before the next.
 always @(posedge clk) begin
@@ -127,13 +151,15 @@ always @(posedge clk) begin
     issued <= 1'b0;
     done <= 1'b0;
     overlapped <= 1'b0;
+    port_reset_seen <= 1'b0;
     wait_count <= ACCESS_CYCLES;
   end else begin
     request_seen <= request_sync;
-    pending <= accept | retry | (pending & ~issue);
-    issued <= issue | (issued & ~finish);
+    pending <= request_sync & (accept | retry | (pending & ~issue));
+    issued <= request_sync & (issue | (issued & ~finish));
     done <= request_sync & (done | complete);
     overlapped <= ~issue & (overlapped | ~core_ready);
+    port_reset_seen <= port_reset_seen | ~port_ready_sync;
     if (issue)
       wait_count <= ACCESS_CYCLES;
     else if (busy)

@@ -101,14 +101,19 @@ from = ["u_regport.done"]
 reason = "the core side's done flag crosses from clk into reg_clk through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["reg_reset_n"]
+reason = "the reg_clk side's reset crosses into clk through a two-flop synchronizer, so that the core side's handshake flags accept requests only once that reset has been seen asserted and released"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regport.address", "u_regport.write_data", "u_regport.write_enable"]
-reason = "held data: the requester keeps address, data and write enable stable while reg_req is high, and the core side reads them only once the synchronized request is seen"
+reason = "held data: the reg_clk side loads address, data and write enable only as it takes a request and holds them until the next, and the core side reads them only while the synchronized request is high, which falls at least a reg_clk cycle before the next load"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.read_data"]
-reason = "held data: read_data stays still from the done flag until the request drops, and reg_rdata loads only when the synchronized done flag is seen"
+reason = "held data: the done flag is set only for the standing request and only after its access has had its 17 cycles, when no read data is still on the way back, and no access is issued while it is high, so read_data stays still until the request drops; reg_rdata loads only when the synchronized done flag is seen"
 
 [[inserted]]
 hold = { scan_en = 0 }

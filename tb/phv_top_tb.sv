@@ -8,6 +8,7 @@ module phv_top_tb;
 
   localparam int CHAINS = 8 * `PHV_TILE_CHAINS + `PHV_TOP_CHAINS;
   localparam int REG_HALF_PS = 2500;
+  localparam real REG_PERIOD_NS = 2 * REG_HALF_PS / 1000.0;
 
   // Reset timing at the ports, counted from the cycle in which the reset
   // input falls (core reset edge E is two edges later). Random starts in
@@ -26,6 +27,10 @@ module phv_top_tb;
   localparam int ACK_AFTER_CORE_RESET = 8;
   localparam int ACK_AFTER_REG_RESET = 14;
   localparam int REG_TIMEOUT = 200;
+
+  // clk edges from a mid-cycle rise of rst_n to the issue of an access that
+  // waited for the core, one edge after the readies rise
+  localparam int ISSUE_EDGES = 14;
 
   // Reads put this on reg_wdata, which the port must ignore. A map word that
   // took it would hold 0x12 (0x112 in idx), which map_code() never gives, so
@@ -1001,6 +1006,199 @@ module phv_top_tb;
       @(negedge clk);
   endtask
 
+  function automatic void raise_request(bit write, bit [15:0] address, bit [31:0] value);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? value : READ_PATTERN;
+    reg_req = 1'b1;
+    txn_acks = 0;
+    txn_open = 1'b1;
+    txn_deadline = request_deadline();
+    requests++;
+  endfunction
+
+  // What a map register holds after a write of value
+  function automatic bit [31:0] stored_bits(bit [15:0] address, bit [31:0] value);
+    phv_model scratch = model.copy();
+    scratch.write_register(address, value);
+    return scratch.read_register(address);
+  endfunction
+
+  // Waits for a reg_clk edge and gives a fall time lead ns before the next.
+  // A clk_phase of 0 or more also places the fall that far after a clk edge,
+  // to within 190 ps, by waiting for the reg_clk cycle that gives it (the
+  // phase moves 187 ps a cycle).
+  task automatic place_fall(realtime lead, realtime clk_phase, output realtime fall_time);
+    realtime clk_period = (low_ps + high_ps) / 1000.0;
+    realtime phase;
+    forever begin
+      @(posedge reg_clk);
+      fall_time = $realtime + REG_PERIOD_NS - lead;
+      phase = fall_time - clk_rise_time;
+      phase -= clk_period * $floor(phase / clk_period);
+      if (clk_phase < 0 || phase >= clk_phase && phase < clk_phase + 0.19)
+        break;
+    end
+  endtask
+
+  // A read held until reg_ack across a reg_rst_n pulse placed by place_fall.
+  // The read is raised before the fall (0), in the middle of the pulse (1) or
+  // just after the first reg_clk edge after the release (2).
+  task automatic pulse_read(bit [15:0] address, realtime lead, realtime clk_phase, realtime width, int raise);
+    bit [31:0] expected = model.read_register(address);
+    realtime   fall_time;
+    int        waited = 0;
+
+    @(negedge reg_clk);
+    while (reg_ack || reg_window)
+      @(negedge reg_clk);
+    place_fall(lead, clk_phase, fall_time);
+
+    fork
+      reg_pulse(fall_time, width);
+      begin
+        if (raise == 1)
+          #(fall_time + width / 2 - $realtime);
+        else if (raise == 2) begin
+          #(fall_time + width - $realtime);
+          @(posedge reg_clk);
+        end
+        #0.01;
+        raise_request(1'b0, address, 32'd0);
+      end
+    join
+    if (raise < 2 && txn_deadline < reg_release_cycle + ACK_AFTER_REG_RESET)
+      txn_deadline = reg_release_cycle + ACK_AFTER_REG_RESET;
+
+    while (!reg_ack && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack && reg_rdata != expected)
+      fail($sformatf("read of %h across a %0.1f ns port reset (lead %0.2f ns, raise %0d) gave %h, expected %h",
+                     address, width, lead, raise, reg_rdata, expected));
+    reg_req = 1'b0;
+    while (reg_ack && waited < REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (waited == REG_TIMEOUT)
+      fail($sformatf("read of %h across a short port reset did not complete", address));
+    txn_open = 1'b0;
+    reg_accesses++;
+  endtask
+
+  // A write whose requester is reset with the port. It is raised now, or at
+  // raise_time inside the pulse. From the fall of reg_rst_n (at_fall), or
+  // else from the third reg_clk edge after it, when the port's reset has
+  // acted, reg_req is low and the idle bus shows a write of other_value to
+  // other.
+  task automatic abandoned_write(bit [15:0] target, bit [31:0] value, bit [15:0] other, bit [31:0] other_value,
+                                 realtime fall_time, realtime width, bit at_fall, realtime raise_time = -1.0);
+    if (raise_time < 0)
+      raise_request(1'b1, target, value);
+    fork
+      reg_pulse(fall_time, width);
+      if (raise_time >= 0) begin
+        #(raise_time - $realtime);
+        raise_request(1'b1, target, value);
+      end
+      begin
+        #(fall_time - $realtime);
+        if (!at_fall) begin
+          repeat (3)
+            @(posedge reg_clk);
+          #0.01;
+        end
+        reg_req = 1'b0;
+        reg_we = 1'b1;
+        reg_addr = other;
+        reg_wdata = other_value;
+        txn_open = 1'b0;
+      end
+    join
+    reg_accesses++;
+  endtask
+
+  // The target keeps its value or takes the written bits, and other keeps its value
+  task automatic check_abandoned(bit [15:0] target, bit [31:0] value, bit [15:0] other);
+    bit [31:0] read_data;
+    read_expect(target, model.read_register(target), stored_bits(target, value), read_data);
+    model.write_register(target, read_data);
+    read_register(other);
+  endtask
+
+  // An abandoned write that waits for the end of a core reset, released so
+  // that the write would be issued gap to gap + 0.3 ns after a reg_clk edge,
+  // with reg_rst_n falling lead ns before that edge. With a short lead the
+  // issue comes after the edge where the port sees reg_req low and the new
+  // bus, but before the handshake flags reset, so it must still carry the bus
+  // of its request. With dropped set the issue would come after the
+  // synchronized request has fallen, so the write must not be carried out.
+  task automatic write_at_core_release(bit [15:0] target, bit [31:0] value, bit [15:0] other, bit [31:0] other_value,
+                                       realtime lead, realtime gap, bit dropped = 1'b0);
+    realtime clk_period = (low_ps + high_ps) / 1000.0;
+    realtime issue_time;
+    realtime since;
+    int      low_cycles = 20;
+
+    @(negedge clk);
+    forever begin
+      issue_time = clk_rise_time + (1 + low_cycles + ISSUE_EDGES) * clk_period;
+      since = issue_time - reg_rise_time;
+      since -= REG_PERIOD_NS * $floor(since / REG_PERIOD_NS);
+      if (since >= gap && since < gap + 0.3)
+        break;
+      low_cycles++;
+    end
+
+    fork
+      core_reset(low_cycles);
+      begin
+        wait (!rst_n);
+        @(negedge reg_clk);
+        abandoned_write(target, value, other, other_value, issue_time - since - lead, 0.4, 1'b1);
+      end
+    join
+    wait_synced();
+    if (dropped) begin
+      read_register(target);
+      read_register(other);
+    end else
+      check_abandoned(target, value, other);
+  endtask
+
+  // A 0.36 ns port reset 2 ns into a write, and a 16 ns core reset just after
+  // it, with a requester that lets go once the port's reset has acted
+  task automatic write_over_resets(bit [15:0] target, bit [31:0] value, bit [15:0] other, bit [31:0] other_value);
+    realtime edge_time;
+
+    @(posedge reg_clk);
+    edge_time = $realtime;
+    #0.01;
+    fork
+      abandoned_write(target, value, other, other_value, edge_time + 2.0, 0.36, 1'b0);
+      begin
+        #(edge_time + 2.5 - $realtime);
+        core_fall();
+        #16.2;
+        core_rise();
+      end
+    join
+    wait_synced();
+  endtask
+
+  task automatic read_all_maps();
+    for (int k = 0; k < NUM_TILES; k++)
+      for (int t = 0; t < 2; t++) begin
+        for (int j = 0; j < NUM_COLUMNS; j++)
+          read_register(tile_address(k, t, j));
+        for (int i = 0; i < CONTAINERS; i++)
+          read_register(tile_address(k, t, 32 + i));
+        read_register(tile_address(k, t, 63));
+      end
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequencing tasks
 
@@ -1052,6 +1250,16 @@ module phv_top_tb;
       #((low_ps - early_ps) / 1000.0);
     else
       #0.01;
+    core_fall();
+    cycles(low_cycles);
+    if (early_ps > 0)
+      #((low_ps - early_ps) / 1000.0);
+    else
+      #0.01;
+    core_rise();
+  endtask
+
+  function automatic void core_fall();
     rst_n = 1'b0;
     fall_cycle = cycle;
     rise_cycle = -1;
@@ -1062,18 +1270,16 @@ module phv_top_tb;
       dropped_opd[k] = 1'b0;
     dropped_dep[0] = 1'b0;
     dropped_dep[1] = 1'b0;
-    cycles(low_cycles);
-    if (early_ps > 0)
-      #((low_ps - early_ps) / 1000.0);
-    else
-      #0.01;
+  endfunction
+
+  function automatic void core_rise();
     rst_n = 1'b1;
     rise_cycle = cycle;
     core_rise_time = $realtime;
     core_release_reg_cycle = reg_cycle;
     if (txn_open && txn_deadline < reg_cycle + ACK_AFTER_CORE_RESET)
       txn_deadline = reg_cycle + ACK_AFTER_CORE_RESET;
-  endtask
+  endfunction
 
   // Register port reset. The requester is reset with it and drops reg_req,
   // unless hold keeps its request standing through the reset.
@@ -1104,6 +1310,19 @@ module phv_top_tb;
     reg_release_cycle = reg_cycle;
     if (early_ps > 0 && !near_clk)
       @(negedge reg_clk);
+  endtask
+
+  // A reg_rst_n pulse from fall_time on, with the bookkeeping of reg_reset
+  task automatic reg_pulse(realtime fall_time, realtime width);
+    #(fall_time - $realtime);
+    reg_rst_n = 1'b0;
+    reg_fall_cycle = reg_cycle;
+    reg_release_cycle = 1 << 30;
+    reg_grace = 0;
+    reg_window = 1'b1;
+    #(width);
+    reg_rst_n = 1'b1;
+    reg_release_cycle = reg_cycle;
   endtask
 
   // ---------------------------------------------------------------------
@@ -1325,14 +1544,7 @@ module phv_top_tb;
     end
 
     // read back, after the writes to the holes
-    for (int k = 0; k < NUM_TILES; k++)
-      for (int t = 0; t < 2; t++) begin
-        for (int j = 0; j < NUM_COLUMNS; j++)
-          read_register(tile_address(k, t, j));
-        for (int i = 0; i < CONTAINERS; i++)
-          read_register(tile_address(k, t, 32 + i));
-        read_register(tile_address(k, t, 63));
-      end
+    read_all_maps();
 
     // Traffic through the maps comes last, so that it also shows a map
     // word that a read or a hole write has changed.
@@ -1521,6 +1733,96 @@ module phv_top_tb;
       traffic_percent[1] = 70;
       cycles(30);
     end
+    drain();
+  endtask
+
+  // Short port resets against held reads, and writes abandoned by a
+  // requester that is reset with the port
+  task automatic run_reg_pulse();
+    realtime   widths [2] = '{0.4, 1.0};
+    realtime   reg_leads [5] = '{0.15, 1.6, 2.3, 3.2, 4.4};
+    realtime   clk_phases [4] = '{0.02, 0.2, 0.38, 0.56};
+    realtime   write_leads [4] = '{0.2, 0.9, 0.2, 0.9};
+    realtime   write_gaps [4] = '{0.05, 0.05, 0.8, 0.8};
+    realtime   flight_falls [2] = '{0.3, 4.0};
+    bit [15:0] target;
+    bit [15:0] other;
+    bit [31:0] read_data;
+    realtime   fall_time;
+    realtime   width;
+    int        reads = 0;
+
+    write_register(tile_address(7, 1'b0, 8), 32'd7);
+    write_register(tile_address(6, 1'b0, 8), 32'd8);
+
+    // held reads, placed against reg_clk and then against clk
+    traffic_percent[0] = 60;
+    traffic_percent[1] = 60;
+    foreach (widths[w]) begin
+      foreach (reg_leads[p])
+        for (int raise = 0; raise < 3; raise++) begin
+          pulse_read(tile_address(7 - reads % 2, 1'b0, 8), reg_leads[p], -1.0, widths[w], raise);
+          reads++;
+        end
+      foreach (clk_phases[p])
+        for (int raise = 0; raise < 3; raise++) begin
+          pulse_read(tile_address(7 - reads % 2, 1'b0, 8), 1.6, clk_phases[p], widths[w], raise);
+          reads++;
+        end
+    end
+
+    // abandoned writes to thread 0 while thread 1 runs
+    quiesce(1'b0);
+    traffic_percent[1] = 70;
+    foreach (write_leads[i])
+      write_at_core_release(tile_address(i, 1'b0, 63), 32'h798A_DFED, tile_address(i + 4, 1'b0, i), 32'h6AAD_3633,
+                            write_leads[i], write_gaps[i]);
+
+    // With reg_rst_n 0.1 ns before a reg_clk edge X and no clk edge in
+    // between, the write would issue at the third clk edge after X. The
+    // request flag falls at X and the synchronized request at the second clk
+    // edge, so the write must be dropped.
+    for (int i = 0; i < 2; i++)
+      write_at_core_release(tile_address(4 + i, 1'b0, 63), 32'h798A_DFED, tile_address(i, 1'b0, 10 + i), 32'h6AAD_3633,
+                            0.1, 2 * period_ns + 0.02 + 0.15 * i, 1'b1);
+
+    // A write raised inside a pulse that falls 50 ps after a reg_clk edge is
+    // taken at the next edge, after the handshake flags have reset and been
+    // released but before the port's own reset acts, which then drops it. It
+    // must never be carried out. The flags' drain of 17 cycles after their
+    // release ends just before the port's reset acts, for a 0.4 ns pulse at
+    // these clk phases and for a 0.1 ns pulse at any.
+    foreach (clk_phases[p]) begin
+      target = tile_address(p, 1'b0, 32 + 12);
+      other = tile_address(p + 4, 1'b0, 32 + 15);
+      width = p % 3 ? 0.1 : 0.4;
+      repeat (3)
+        @(negedge reg_clk);
+      place_fall(REG_PERIOD_NS - 0.05, clk_phases[p], fall_time);
+      abandoned_write(target, 32'h798A_DFED, other, 32'h6AAD_3633, fall_time, width, 1'b0, fall_time + width / 2);
+      read_register(target);
+      read_register(other);
+    end
+
+    target = tile_address(7, 1'b0, 63);
+    write_over_resets(target, 32'h798A_DFED, tile_address(5, 1'b0, 0), 32'h6AAD_3633);
+    read_expect(target, 32'd0, stored_bits(target, 32'h798A_DFED), read_data);
+    model.write_register(target, read_data);
+
+    // dropped at the fall with the core running, before and after the issue
+    foreach (flight_falls[i]) begin
+      target = tile_address(2 + i, 1'b0, 32 + 5);
+      other = tile_address(4 + i, 1'b0, 32 + 9);
+      repeat (3)
+        @(negedge reg_clk);
+      abandoned_write(target, 32'h798A_DFED, other, 32'h6AAD_3633, $realtime + REG_PERIOD_NS / 2 + flight_falls[i],
+                      0.4, 1'b1);
+      check_abandoned(target, 32'h798A_DFED, other);
+    end
+
+    // every other map word is still at its reset value
+    drain();
+    read_all_maps();
     drain();
   endtask
 
@@ -1853,7 +2155,10 @@ module phv_top_tb;
       end
       "bypass": run_bypass();
       "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
+      "reg_reset": begin
+        run_reg_reset();
+        run_reg_pulse();
+      end
       "reset_during_access": run_reset_in_access();
       "async_reset": run_async_reset();
       "map_in_flight": run_map_in_flight();
