@@ -773,3 +773,43 @@ decided something is linked in the last column.
      - 0
      - 4,549 (own cells)
      - `Release 1.1 <release_1_1.rst>`_
+   * - R37
+     - tile
+     - ECO, final, the tile rebuilt in an empty build folder from ``ab14565``, whose tile sources are release 1.1's; the same figures and pictures as R35
+     - +37.0
+     - 0
+     - +2.1
+     - 
+     - 0
+     - 5,393
+     - `Register port across short reset pulses <register_port_reset.rst>`_
+   * - R38
+     - top
+     - ECO, final, on R37's tile, from ``ab14565`` with the register port mended; 16,300 hold buffers (hold repair after global routing stopped at its cap, and the ECO stage's first round put in 5,860)
+     - +9.7
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 82,488
+     - `Register port across short reset pulses <register_port_reset.rst>`_
+   * - SO22
+     - tile
+     - sign-off, whole, on R37; OPEN on ``ir`` alone (3.03% VDD, 2.78% VSS at ``u_tile_5``'s alignment), 27 passed, record 19 of 19, every figure as in run 19
+     - +40.6
+     - 0
+     - +0.9
+     - 
+     - 0
+     - 5,350 (58.1%)
+     - `Register port across short reset pulses <register_port_reset.rst>`_
+   * - SO23
+     - top
+     - sign-off, whole, with ``--record``, on R38; OPEN on ``ir`` (0.70% VDD, 0.70% VSS) and ``levels``, 27 passed, record written; control mutants 19 of 20
+     - +29.1
+     - 0
+     - +8.1
+     - 
+     - 0
+     - 4,741 (own cells)
+     - `Register port across short reset pulses <register_port_reset.rst>`_

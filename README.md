@@ -15,13 +15,38 @@ the west edge and leaves at the east, the crossbar sits in the north-west under 
 the five PHV entries fill the middle band (centre at x 49.7 um, where release 1.0's copies had
 theirs at 53.2 um) with the merge beside and east of them and over the result pins in the south, and the
 payload's two stages lie in the south-west. The routed tile is in
-[doc/images/tile.png](doc/images/tile.png) and the top in [doc/images/top.png](doc/images/top.png),
-both of the release run's layouts, as are the IR maps below.
+[doc/images/tile.png](doc/images/tile.png) and the top in [doc/images/top.png](doc/images/top.png).
+The tile's pictures are of the release-1.1 layout, which R37 reproduced exactly, and the top's
+picture and IR maps are of R38, the top laid out with the register port mended.
 
 ## Status
 
 **No release is signed off: both miss the static IR drop.** The design is not signed off on IR at
 either level, in release 1.0 or in release 1.1.
+
+**Releases 1.0 and 1.1 carry a register-port fault.** A `reg_rst_n` pulse of a few ns could reset
+and release the core side's handshake flags before the `reg_clk` side had acted, so that a held
+read returned 0, or a write that waited for a core reset went out with the address and data of
+the idle bus. Commit `ab14565` mends the register port and adds the test that found both cases
+to the top testbench ([Register port across short reset pulses](runs/register_port_reset.rst)).
+The tile does not change. On `main` the top was laid out again from that commit (R38), and the
+sign-off command ran by hand in the order of `make signoff`, in one build folder: tile run 22
+(SIGNOFF OPEN on `ir` alone, every figure as in run 19) and top run 23 (SIGNOFF OPEN on `ir` and
+`levels`, 27 passed, with its figures recorded by `--record`). The column "Main" of the table
+below gives these runs; the commits after `ab14565` change records and documents only. No
+release has been cut from them yet.
+
+Open on `main` are the same four rows of `signoff/pending` as at release 1.1, with the figures of
+the table: the tile's IR drop, the top's (0.70% on VDD and 0.70% on VSS, up from 0.62% and 0.69%),
+`levels` and `ir_sum` (3.73% on VDD, 3.67% on VSS). Weaknesses on `main`, not rows: the new top
+holds 16,300 hold buffers against release 1.1's 11,519, with the top's own power unchanged
+(26.3 mW), and where they stand and why this netlist needed more was not analysed; the top's
+control mutants catch 19 of 20, the survivor being `issued` held at 1 inside `finish`, which
+changes nothing at the ports at the specified clocks by the reasoning in the run record, and
+which no test was found to catch; top run 23 wrote its figure record, so `record` was not
+compared there; one trial placement of the new test rests on a cycle count taken from the RTL
+(a waiting access issues 14 `clk` edges after `rst_n` rises mid-cycle); the mend had no design
+review.
 
 Release 1.1 is tagged `v1.1`, on the commit that records its release run, and the table below
 gives that run beside release 1.0's ([Release 1.1](runs/release_1_1.rst)): `make signoff` on a clean clone of commit
@@ -105,9 +130,10 @@ Closed at release 1.0, in its release run:
   setup +13.4 ps in func at SS, worst hold +6.2 ps in func and +6.8 ps in shift at FF), skew,
   SLVT share, scan shift through all 175 chains, the four-state reset check and the hand-off
   views timed afresh (`make handoff-check`; see [Hand-off](runs/handoff.rst)).
-- The bench tests every outcome that the interface document gives where requests meet, and
+- The bench tests the outcomes that the interface document gives where requests meet, and
   sets each select of the tile in at least one of the eight copies (run `+test=selects` and
-  the workload's maps).
+  the workload's maps). It drove no `reg_rst_n` pulse shorter than three `reg_clk` cycles,
+  which hid the register-port fault above.
 - The DRC marker that a review draw found in every copy of the previous release's tile
   (`V0.M1.AUX.3` on net `_08001_`) is gone: the ECO stage routes that net again from M2 up, and
   the top's DRC with `--seed 2` passes on this release's layouts.
@@ -143,41 +169,41 @@ slow (about 34 s on a quiet machine); the DRC deck samples windows (36 of 108 at
 the tile, 237 of 1,185 at the top; draws with seeds 3 and 4 at the tile and 2 and 3 at the top
 passed on the release layouts).
 
-| Target | Limit | Release 1.0 (tag `v1.0`, release run) | Release 1.1 (tag `v1.1`, release run) |
-|---|---|---|---|
-| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress (tile run 9) | 675.04, 675.04 (tile run 19) |
-| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (tile run 9) | +40.6 ps (tile run 19) |
-| Hold at FF, tile | slack >= 0 | +1.0 ps (tile run 9) | +0.9 ps (tile run 19) |
-| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps, 42 of 42 items (top run 10) | +12.3 ps, +8.2 ps, 42 of 42 items (top runs 20 and 21) |
-| Flat timing across the hierarchy | slack >= 0 | func SS +13.4 / +21.9 ps, FF +183.4 / +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps (`make flat-timing`) | func SS +5.5 / +18.8 ps, FF +180.1 / +5.1 ps; shift SS +956.8 / +18.8 ps, FF +1128.1 / +5.1 ps; over tile boundaries setup +77.3 ps (SS), hold +14.2 ps (FF) (`make flat-timing`) |
-| Skew within a tile | 60 ps | 18.0 ps (`make skew`) | 29.9 ps derated midpoints (`make skew`) |
-| Skew across the hierarchy | 120 ps | 48.5 ps over 65,785 registers (`make skew`) | 54.3 ps over 65,825 registers (`make skew`) |
-| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat, 22.4 ps top (runs 9 and 10, `make skew`) | 19.3 ps tile (tile run 19), 34.4 ps flat, over the 30 ps aim at 149 of 12,079 registers (`make skew`), 28.5 ps top (top run 21) |
-| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top (runs 9 and 10) | 41.4 ps tile, 35.0 ps top (runs 19 and 21) |
-| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | 57.7% (5,350 um2 of 9,278), outline set by the bump rows |
-| Tile die area (goal) | 9,900 um2 | 9,699 um2 | 9,705 um2 |
-| Top die area (goal) | 114,000 um2 | 111,889 um2 | 111,897 um2 |
-| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | 23,409 synthesized, 32,749 placed |
-| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | 9,795 synthesized (37,051 placed, 11,519 of them hold buffers) |
-| SLVT share per level | 28% | 0% at both levels (`make slvt`) | 0% at both levels (`make slvt`) |
-| Virus power | (none) | 36.50 mW per tile, 319.84 mW in all | 31.34 mW per tile (tile run 19), 277.09 mW in all (top run 21) |
-| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6` (open) | 3.03% VDD on `u_tile_5`, 2.98% VSS on `u_tile_0`, the worst of all eight (tile run 19 and one `--only power,ir` run per copy) (open) |
-| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS (open) | 0.62% VDD, 0.69% VSS (top run 21, open) |
-| Sum of the two drops | 2.4% | 4.89% VDD, 4.57% VSS (open) | 3.65% VDD (`u_tile_5`), 3.67% VSS (`u_tile_0`) (`make ir-sum`, open) |
-| Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) |
-| Channels between tiles | 10 um | 6.13 um | 6.07 um |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels (runs 19 and 21) |
-| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 by the design's own testbench alone), 29/30 and 20/20 at the top | 30/30 and 20/20 at the tile (29/30 by its own testbench alone), 29/30 and 20/20 at the top (runs 19 and 21) |
+| Target | Limit | Release 1.0 (tag `v1.0`, release run) | Release 1.1 (tag `v1.1`, release run) | Main at `ab14565` (runs 22 and 23) |
+|---|---|---|---|---|
+| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress (tile run 9) | 675.04, 675.04 (tile run 19) | 675.04, 675.04 (tile run 22) |
+| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (tile run 9) | +40.6 ps (tile run 19) | +40.6 ps (tile run 22) |
+| Hold at FF, tile | slack >= 0 | +1.0 ps (tile run 9) | +0.9 ps (tile run 19) | +0.9 ps (tile run 22) |
+| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps, 42 of 42 items (top run 10) | +12.3 ps, +8.2 ps, 42 of 42 items (top runs 20 and 21) | +29.1 ps, +8.1 ps, 42 of 42 items (top run 23) |
+| Flat timing across the hierarchy | slack >= 0 | func SS +13.4 / +21.9 ps, FF +183.4 / +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps (`make flat-timing`) | func SS +5.5 / +18.8 ps, FF +180.1 / +5.1 ps; shift SS +956.8 / +18.8 ps, FF +1128.1 / +5.1 ps; over tile boundaries setup +77.3 ps (SS), hold +14.2 ps (FF) (`make flat-timing`) | func SS +26.5 / +18.8 ps, FF +183.4 / +5.1 ps; shift SS +917.5 / +18.8 ps, FF +1112.1 / +5.1 ps; over tile boundaries setup +54.7 ps (SS), hold +19.9 ps (FF) (`make flat-timing`) |
+| Skew within a tile | 60 ps | 18.0 ps (`make skew`) | 29.9 ps derated midpoints (`make skew`) | 29.9 ps (`make skew`) |
+| Skew across the hierarchy | 120 ps | 48.5 ps over 65,785 registers (`make skew`) | 54.3 ps over 65,825 registers (`make skew`) | 47.9 ps over 65,828 registers (`make skew`) |
+| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat, 22.4 ps top (runs 9 and 10, `make skew`) | 19.3 ps tile (tile run 19), 34.4 ps flat, over the 30 ps aim at 149 of 12,079 registers (`make skew`), 28.5 ps top (top run 21) | 19.3 ps tile (tile run 22), 20.2 ps flat, none over the 30 ps aim (`make skew`), 19.0 ps top (top run 23) |
+| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top (runs 9 and 10) | 41.4 ps tile, 35.0 ps top (runs 19 and 21) | 41.4 ps tile, 36.8 ps top (runs 22 and 23) |
+| Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | 57.7% (5,350 um2 of 9,278), outline set by the bump rows | as release 1.1 |
+| Tile die area (goal) | 9,900 um2 | 9,699 um2 | 9,705 um2 | 9,705 um2 |
+| Top die area (goal) | 114,000 um2 | 111,889 um2 | 111,897 um2 | 111,897 um2 |
+| Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | 23,409 synthesized, 32,749 placed | as release 1.1 |
+| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | 9,795 synthesized (37,051 placed, 11,519 of them hold buffers) | 9,803 synthesized (40,531 placed, 16,300 of them hold buffers) |
+| SLVT share per level | 28% | 0% at both levels (`make slvt`) | 0% at both levels (`make slvt`) | 0% at both levels (`make slvt`) |
+| Virus power | (none) | 36.50 mW per tile, 319.84 mW in all | 31.34 mW per tile (tile run 19), 277.09 mW in all (top run 21) | 31.34 mW per tile (tile run 22), 277.05 mW in all (top run 23) |
+| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6` (open) | 3.03% VDD on `u_tile_5`, 2.98% VSS on `u_tile_0`, the worst of all eight (tile run 19 and one `--only power,ir` run per copy) (open) | as release 1.1 (tile run 22 and one `--only power,ir` run per copy) (open) |
+| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS (open) | 0.62% VDD, 0.69% VSS (top run 21, open) | 0.70% VDD, 0.70% VSS (top run 23, open) |
+| Sum of the two drops | 2.4% | 4.89% VDD, 4.57% VSS (open) | 3.65% VDD (`u_tile_5`), 3.67% VSS (`u_tile_0`) (`make ir-sum`, open) | 3.73% VDD (`u_tile_5`), 3.67% VSS (`u_tile_0`) (`make ir-sum`, open) |
+| Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains and 65,911 scan flops shift (`make check-scan`) |
+| Channels between tiles | 10 um | 6.13 um | 6.07 um | 6.07 um |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels (runs 19 and 21) | 100% and 100% at both levels (runs 22 and 23) |
+| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 by the design's own testbench alone), 29/30 and 20/20 at the top | 30/30 and 20/20 at the tile (29/30 by its own testbench alone), 29/30 and 20/20 at the top (runs 19 and 21) | 30/30 and 20/20 at the tile, 29/30 and 19/20 at the top (runs 22 and 23) |
 
 The tile's drop at each of the eight alignments is in [Tile grid](runs/tile_grid.rst) for release 1.0 and in [Release 1.1](runs/release_1_1.rst) for release 1.1. Per-rail
-IR maps of the virus run in the release-1.1 release run: [tile VDD](doc/images/ir_phv_tile_VDD.png),
-[tile VSS](doc/images/ir_phv_tile_VSS.png) (as `u_tile_5`, tile run 19),
-[top VDD](doc/images/ir_phv_top_VDD.png), [top VSS](doc/images/ir_phv_top_VSS.png) (top run 20). Report excerpts are in
+IR maps of the virus run: [tile VDD](doc/images/ir_phv_tile_VDD.png),
+[tile VSS](doc/images/ir_phv_tile_VSS.png) (as `u_tile_5`, tile runs 19 and 22 alike),
+[top VDD](doc/images/ir_phv_top_VDD.png), [top VSS](doc/images/ir_phv_top_VSS.png) (top run 23). Report excerpts are in
 `runs/excerpts/`, the run table and records in [runs/](runs/README.rst).
 
 ## Layout
 
-| Level | Die (um), release 1.0 | Die (um), release 1.1 | Core (um), release 1.1 |
+| Level | Die (um), release 1.0 | Die (um), release 1.1 and main | Core (um), release 1.1 and main |
 |---|---|---|---|
 | `phv_tile` | 83.54 x 116.10 | 83.59 x 116.10 | 81.43 x 113.94 |
 | `phv_top` | 786.35 x 142.29 | 786.40 x 142.29 | 784.24 x 140.13 |
