@@ -119,20 +119,20 @@ Clocks
    * - ``clk``
      - 740.7 ps (1.35 GHz)
      - 10 ns
-     - 405.5 ps
-     - 54.3 ps over 65,825 registers
+     - 445.5 ps
+     - 47.9 ps over 65,828 registers
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
-     - 121.3 ps
-     - 2.9 ps over 89 registers
+     - 150.0 ps
+     - 3.9 ps over 89 registers
 
 The two clocks are asynchronous in both modes, and each has 22 ps of setup
 and 8 ps of hold uncertainty. Every crossing between them lies inside the
 register port and its reset synchronizers and is bounded at 1.4 ns there,
 so the chip needs no phase relation between them. The arrivals are the
 derated midpoints that the project's skew script (``make skew``) found on
-the outputs of tile sign-off run 19 and top sign-off run 20 (release 1.1). They are the
+the outputs of tile sign-off run 24 and top sign-off run 25 (release 1.2). They are the
 block's insertion delays, which the chip's clock tree balances against, and
 the hand-off constraints below hold them as numbers for each corner.
 
@@ -322,8 +322,8 @@ configuration uses the worst on VDD, ``u_tile_5``'s. The top is fed at
 points 2 um apart along its M9 straps inside the bump squares, and it counts
 each tile at the power of the tile's own sign-off run on the same GDS.
 
-The virus run draws 31.34 mW per tile (tile sign-off run 19) and 277.09 mW
-in all (top sign-off run 20), which leaves 26.4 mW in the top's own cells.
+The virus run draws 31.34 mW per tile (tile sign-off run 24) and 277.05 mW
+in all (top sign-off run 25), which leaves 26.3 mW in the top's own cells.
 
 .. list-table::
    :header-rows: 1
@@ -338,19 +338,19 @@ in all (top sign-off run 20), which leaves 26.4 mW in the top's own cells.
      - 3.03% (19.1 mV)
      - 2.78% (17.5 mV)
      - 1.8%
-     - tile sign-off run 19 (release 1.1)
+     - tile sign-off run 24 (release 1.2)
    * - tile, worst of the eight alignments
      - 3.03% (``u_tile_5``)
      - 2.98% (``u_tile_0``)
      - 1.8%
-     - one ``--only power,ir`` run per copy on the tile of run 19
+     - one ``--only power,ir`` run per copy on the tile of run 24
    * - top
-     - 0.62%
-     - 0.69%
+     - 0.70%
+     - 0.70%
      - 0.6%
-     - top sign-off run 20 (release 1.1)
+     - top sign-off run 25 (release 1.2)
    * - sum
-     - 3.65%
+     - 3.73%
      - 3.67%
      - 2.4%
      - the worst alignment of each rail with the top's drop
@@ -358,10 +358,10 @@ in all (top sign-off run 20), which leaves 26.4 mW in the top's own cells.
 The drop of each alignment, and each alignment's sum with the top's drop at
 the virus power and at 1.25 times it, are in the run record "IR drop over the
 eight bump alignments". The worst sums at 1.25 times the virus power are
-4.56% on VDD and 4.59% on VSS, against 3%. Both levels miss their shares (see
+4.66% on VDD and 4.59% on VSS, against 3%. Both levels miss their shares (see
 "Open items"). Per-rail maps of the virus run are in ``doc/images``
-(``ir_phv_tile_VDD.png`` and the like), drawn from tile sign-off run 19 and
-top sign-off run 20.
+(``ir_phv_tile_VDD.png`` and the like), drawn from tile sign-off run 24 and
+top sign-off run 25.
 
 
 Scan
@@ -399,16 +399,16 @@ of one clock and the block joins no chains, so there are no lockup latches.
      - inverted
    * - top
      - 173
-     - 342
+     - 345
      - ``clk``
-     - not inverted
+     - inverted
    * - top, register port
      - 174
      - 87
      - ``reg_clk``
      - inverted
 
-That is 175 chains and 65,908 scan flops, and the longest chain holds 381
+That is 175 chains and 65,911 scan flops, and the longest chain holds 381
 against the specification's 400. In the ``shift`` mode ``scan_en`` is 1,
 which selects the chains and opens every clock gate, and both clocks run at
 10 ns (100 MHz). They can come from one tester clock, since no chain mixes
@@ -416,8 +416,8 @@ them. Outside the block the tester and the chip's route get 5 ns of each
 period in each direction. Shifting does not depend on the resets, and the
 shift check holds both asserted. The project's shift simulation
 (``make check-scan``) passed every chain of the routed netlists of both
-levels in the release-1.1 release run, 7,608 scan flops in the tile and
-65,908 in all.
+levels in the release-1.2 release run, 7,608 scan flops in the tile and
+65,911 in all.
 
 
 Views and corners
@@ -492,21 +492,20 @@ same either way, so the registers are timed as sign-off times them.
 
 ``make handoff-check`` loads the hand-off files in a fresh timer session for
 each mode and corner and compares the worst setup and hold slack with the
-sign-off report of the same layout, within 10 ps. On the release-1.1
-layouts (tile sign-off run 19, top sign-off run 20) every session passed.
+sign-off report of the same layout, within 10 ps. On the release-1.2
+layouts (tile sign-off run 24, top sign-off run 25) every session passed.
 The tile's worst setup read 37.7 ps against sign-off's 40.6 ps and its worst
-hold 2.0 ps against 0.9 ps, and the top's 16.1 ps against 12.3 ps and 9.1 ps
-against 8.2 ps.
+hold 2.0 ps against 0.9 ps, and the top's 22.0 ps against 29.1 ps and 9.0 ps
+against 8.1 ps.
 
 
 Open items
 ==========
 
-The block is not signed off. In release 1.1 the tile's sign-off (run 19)
-passes every check but the static IR drop. The top's sign-off on the same
-layouts (run 21, after its figure record was brought up to date) passes 28
-checks and is open on its IR drop and on the levels check (see *Release 1.1*
-in the run records).
+The block is not signed off. In release 1.2 the tile's sign-off (run 24)
+passes every check but the static IR drop. The top's sign-off (run 25)
+passes 28 checks and is open on its IR drop and on the levels check (see
+*Release 1.2* in the run records).
 
 .. list-table::
    :header-rows: 1
@@ -522,12 +521,12 @@ in the run records).
        every cycle in the virus run. The current reaches the nearest feed
        over the 0.6 um M5 risers and M6.
    * - top IR drop
-     - 0.62% on VDD, 0.69% on VSS against 0.6%
+     - 0.70% on VDD, 0.70% on VSS against 0.6%
      - Both peaks lie in the head's region west of the tile row, at clock
        leaf buffers among the skids and the hold buffers of the head's
        inputs. The current drawn there was not analysed further.
    * - IR sum
-     - 3.65% on VDD, 3.67% on VSS against 2.4%
+     - 3.73% on VDD, 3.67% on VSS against 2.4%
      - Each level misses its share.
    * - levels check of the top
      - open

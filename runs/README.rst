@@ -813,3 +813,23 @@ decided something is linked in the last column.
      - 0
      - 4,741 (own cells)
      - `Register port across short reset pulses <register_port_reset.rst>`_
+   * - SO24
+     - tile
+     - release run on a clean clone of ``d7cd3f5``: sign-off, whole, on R37 rebuilt byte for byte; OPEN on ``ir`` alone (3.03% VDD, 2.78% VSS at ``u_tile_5``'s alignment), 27 passed, record 19 of 19
+     - +40.6
+     - 0
+     - +0.9
+     - 
+     - 0
+     - 5,350 (58.1%)
+     - `Release 1.2 <release_1_2.rst>`_
+   * - SO25
+     - top
+     - release run on a clean clone of ``d7cd3f5``: sign-off, whole, on R38 rebuilt byte for byte; OPEN on ``ir`` (0.70% VDD, 0.70% VSS) and ``levels``, 28 passed, record 20 of 20
+     - +29.1
+     - 0
+     - +8.1
+     - 
+     - 0
+     - 4,741 (own cells)
+     - `Release 1.2 <release_1_2.rst>`_

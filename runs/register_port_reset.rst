@@ -134,5 +134,6 @@ holds ``reg_ack`` low before the done flag could cross, so the mutant changes no
 ports at the specified clocks, and no test was found that catches it. The design was not changed
 for it.
 
-Not run: a design review of the fix, and a whole top sign-off after run 23 recorded its figures,
-so ``record`` was written, not compared.
+Run 23 wrote the top's figure record rather than comparing it. The release-1.2 release run then
+built both layouts again byte for byte and compared it (top run 25, ``record`` 20 of 20; see
+*Release 1.2*). Not run: a design review of the fix.

@@ -16,194 +16,121 @@ the five PHV entries fill the middle band (centre at x 49.7 um, where release 1.
 theirs at 53.2 um) with the merge beside and east of them and over the result pins in the south, and the
 payload's two stages lie in the south-west. The routed tile is in
 [doc/images/tile.png](doc/images/tile.png) and the top in [doc/images/top.png](doc/images/top.png).
-The tile's pictures are of the release-1.1 layout, which R37 reproduced exactly, and the top's
-picture and IR maps are of R38, the top laid out with the register port mended.
+The tile's pictures are of the release-1.1 layout, which release 1.2 keeps (R37 reproduced it
+exactly), and the top's picture and IR maps are of release 1.2's top (R38).
 
 ## Status
 
-**No release is signed off: both miss the static IR drop.** The design is not signed off on IR at
-either level, in release 1.0 or in release 1.1.
+**No release is signed off: every release misses the static IR drop.** The design is not signed
+off on IR at either level, in release 1.0, 1.1 or 1.2.
 
-**Releases 1.0 and 1.1 carry a register-port fault.** A `reg_rst_n` pulse of a few ns could reset
-and release the core side's handshake flags before the `reg_clk` side had acted, so that a held
-read returned 0, or a write that waited for a core reset went out with the address and data of
-the idle bus. Commit `ab14565` mends the register port and adds the test that found both cases
-to the top testbench ([Register port across short reset pulses](runs/register_port_reset.rst)).
-The tile does not change. On `main` the top was laid out again from that commit (R38), and the
-sign-off command ran by hand in the order of `make signoff`, in one build folder: tile run 22
-(SIGNOFF OPEN on `ir` alone, every figure as in run 19) and top run 23 (SIGNOFF OPEN on `ir` and
-`levels`, 27 passed, with its figures recorded by `--record`). The column "Main" of the table
-below gives these runs; the commits after `ab14565` change records and documents only. No
-release has been cut from them yet.
+Release 1.2 is tagged `v1.2`, on the commit that records its release run
+([Release 1.2](runs/release_1_2.rst)): `make signoff` on a clean clone of commit `d7cd3f5` in an
+empty build folder (tile sign-off run 24, top sign-off run 25), then `make handoff` and
+`make handoff-check`; the commits after `d7cd3f5` change the records and the documents only.
+Release 1.2 mends a fault of the register port that releases 1.0 and 1.1 carry: a `reg_rst_n`
+pulse of a few ns could reset and release the core side's handshake flags before the `reg_clk`
+side had acted, so that a held read returned 0, or a write that waited for a core reset went out
+with the address and data of the idle bus. The port now registers the access with its request,
+works only on a request that it sees standing, and after its own reset waits to see the
+`reg_clk` side in reset and out of it. The top testbench's `reg_reset` run drives the short pulses
+that found both cases ([Register port across short reset pulses](runs/register_port_reset.rst)).
+The tile is release 1.1's, and the top was laid out again (R38).
 
-Open on `main` are the same four rows of `signoff/pending` as at release 1.1, with the figures of
-the table: the tile's IR drop, the top's (0.70% on VDD and 0.70% on VSS, up from 0.62% and 0.69%),
-`levels` and `ir_sum` (3.73% on VDD, 3.67% on VSS). Weaknesses on `main`, not rows: the new top
-holds 16,300 hold buffers against release 1.1's 11,519, with the top's own power unchanged
-(26.3 mW), and where they stand and why this netlist needed more was not analysed; the top's
-control mutants catch 19 of 20, the survivor being `issued` held at 1 inside `finish`, which
-changes nothing at the ports at the specified clocks by the reasoning in the run record, and
-which no test was found to catch; top run 23 wrote its figure record, so `record` was not
-compared there; one trial placement of the new test rests on a cycle count taken from the RTL
-(a waiting access issues 14 `clk` edges after `rst_n` rises mid-cycle); the mend had no design
-review.
+Closed in release 1.2, in its release run:
 
-Release 1.1 is tagged `v1.1`, on the commit that records its release run, and the table below
-gives that run beside release 1.0's ([Release 1.1](runs/release_1_1.rst)): `make signoff` on a clean clone of commit
-`926f64c` in an empty build folder (tile sign-off run 19, top sign-off run 20), then `make handoff`
-and `make handoff-check`; the commits after `926f64c` change the records, the documents and the
-committed pictures only. The top's run 20 failed only its figure record, since the top's cell
-area and wire had moved past the record's 2%: with the figures of runs 19 and 20 recorded (commit
-`1c731b6`), the top's whole sign-off was run again on the same layouts (run 21). Release 1.1
-lowers the virus current at its cause at both levels, with the function, the clocks, the
-testbench and the timing targets unchanged: the PHV waits in five rotating entries instead of five
-copies, the operand, bypass and read-back outputs lose their port buffers, the clock tree stage
-repairs on the right wire values and gives most gated clocks a smaller root, the tile's M5 risers
-are 0.6 um, the top's M8 and M9 straps are 2 um, and the top repairs hold only on routed estimates
-([Virus power cuts of release 1.1](runs/virus_cuts.rst), [Hold buffers of the top](runs/top_hold.rst),
-[M9 over the whole top](runs/top_grid.rst), [Power breakdown of release 1.0](runs/power_breakdown.rst)).
-
-Release 1.0 is commit `e62983a`, tagged `v1.0` ([Release 1.0](runs/release_1_0.rst)). To build
-either release again, clone the repository, `git checkout v1.0` (or `v1.1`) and run `make signoff`
-there.
-
-Closed in release 1.1, in its release run (layouts R35 and R36):
-
-- The tile's whole sign-off (run 19) is SIGNOFF OPEN on `ir` alone, 27 checks passed: setup
-  +40.6 ps, hold +0.9 ps, clock slew 41.4 ps, port registers within 19.3 ps of the mean arrival,
-  DRC and LVS, the mutants (30 of 30, 20 of 20) and coverage (100% and 100%), its figure record
-  (19 of 19) and the die-area goal. Its virus power is 31.34 mW, from 36.50 mW at release 1.0.
-- The top's whole sign-off (run 21, on the release run's layouts) is SIGNOFF OPEN on `ir` and
-  `levels`, 28 checks passed: slack in both modes at all corners (setup +12.3 ps at SS, hold
-  +8.2 ps at FF), electrical limits (worst slew 0.235 ns), the timing audit (`sdc`, `clocks`,
-  `constrained`, `exceptions`), clock slew 35.0 ps, port registers within 28.5 ps of the mean,
-  DRC and LVS, the mutants (29 of 30, 20 of 20), its figure record (20 of 20) and both die-area
-  goals. Its virus power is 277.09 mW with each tile at run 19's 31.34 mW, from 319.84 mW.
-- The tile's IR drop at all eight bump alignments: 2.28% to 3.03% on VDD and 2.00% to 2.98% on VSS, worst
-  `u_tile_5` on VDD and `u_tile_0` on VSS (one `--only power,ir` run per copy; see
-  [Release 1.1](runs/release_1_1.rst)).
-- The project's own checks in the same run: flat timing passes in both modes at both corners (worst setup
-  +5.5 ps in func at SS, worst hold +5.1 ps at FF, over the tile boundaries +77.3 ps and +14.2 ps);
-  skew 29.9 ps in a tile and 54.3 ps across the hierarchy, port registers within 34.4 ps of the
-  mean arrival flat; no SLVT cell; scan shift through all 175 chains; the four-state reset check
-  at both levels; the hand-off views timed afresh within 4 ps of sign-off (`make handoff-check`).
-- CI: `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 1,247 s on a
-  clean clone of commit `926f64c`, beside the release run's sign-off of the tile, and in 1,203 s
-  on a clean clone of `5ee853c` (the release records) on a quiet machine.
+- The tile's whole sign-off (run 24) is SIGNOFF OPEN on `ir` alone, 27 checks passed, with every
+  figure as in release 1.1: setup +40.6 ps, hold +0.9 ps, clock slew 41.4 ps, port registers within
+  19.3 ps of the mean arrival, DRC and LVS, the mutants (30 of 30, 20 of 20), coverage (100% and
+  100%), its figure record (19 of 19) and the die-area goal. Its virus power is 31.34 mW.
+- The top's whole sign-off (run 25) is SIGNOFF OPEN on `ir` and `levels`, 28 checks passed: the
+  bench with the new test, equivalence, crossings (9 of 9), slack in both modes at all corners
+  (setup +29.1 ps at SS, hold +8.1 ps at FF), electrical limits (worst slew 0.238 ns), the timing
+  audit (`sdc`, `clocks`, `constrained`, `exceptions`), clock slew 36.8 ps, port registers
+  within 19.0 ps of the mean, DRC and LVS, the mutants (29 of 30, 19 of 20), its figure record
+  (20 of 20) and both die-area goals. Its virus power is 277.05 mW with each tile at 31.34 mW.
+- The tile's IR drop at all eight bump alignments is as in release 1.1: 2.28% to 3.03% on VDD and
+  2.00% to 2.98% on VSS, worst `u_tile_5` on VDD and `u_tile_0` on VSS.
+- The project's own checks in the same run: flat timing passes in both modes at both corners
+  (worst setup +26.5 ps in func at SS, worst hold +5.1 ps at FF, over the tile boundaries +54.7 ps
+  and +19.9 ps); skew 29.9 ps in a tile and 47.9 ps across the hierarchy, port registers within
+  20.2 ps of the mean arrival flat; no SLVT cell; scan shift through all 175 chains; the
+  four-state reset check at both levels; the hand-off views timed afresh within 8 ps of sign-off
+  (`make handoff-check`).
+- CI: `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 741 s on a clean
+  clone of commit `d7cd3f5`, beside the release run.
 
 Open, each a row in `signoff/pending`:
 
 - The tile's static IR drop: 3.03% on VDD and 2.78% on VSS at `u_tile_5`'s alignment in tile run
-  19 (2.28% to 3.03% on VDD and 2.00% to 2.98% on VSS over the eight), against 1.8%, after three approaches: uniform straps, M6 trunks
-  under the bump rows, and the virus current at its cause.
-- The top's static IR drop: 0.62% on VDD and 0.69% on VSS against 0.6% (top run 20), both peaks in
-  the head's region, with 2 um M8 and M9; more M7 over the tiles was not tried, since M7 there is
-  already 56% straps and carries the top's signals over the tiles.
-- `levels`, which needs the tile's sign-off to pass, and `ir_sum`: 3.65% on VDD (`u_tile_5`) and 3.67% on VSS (`u_tile_0`) against 2.4%.
+  24 (2.28% to 3.03% on VDD and 2.00% to 2.98% on VSS over the eight), against 1.8%, after three
+  approaches: uniform straps, M6 trunks under the bump rows, and the virus current at its cause.
+- The top's static IR drop: 0.70% on VDD and 0.70% on VSS against 0.6% (top run 25), both peaks in
+  the head's region at clock leaf buffers among the skids and hold buffers, with 2 um M8 and M9;
+  more M7 over the tiles was not tried, since M7 there is already 56% straps and carries the top's
+  signals over the tiles.
+- `levels`, which needs the tile's sign-off to pass, and `ir_sum`: 3.73% on VDD (`u_tile_5`) and
+  3.67% on VSS (`u_tile_0`) against 2.4%.
 
-Weaknesses of release 1.1, not rows: the top's 11,519 hold buffers were not classed again (at
-layout R28, 4,653 of 12,575 padded paths that met their margin without them), hold repair after
-global routing still stops at its buffer cap, and the clock tree stage's setup repair adds
-buffers of its own; the ECO stage still routes two tile nets again by the names that the
-release-1.0 netlist gave them (`_15548_`, `_08001_`), which now name other nets; the top's flow
-reads input hold up to 5.9 ps better than sign-off even with the reference register chosen on
-extracted wires, which
-the ECO stage covers with 9 ps of margin; the tile's own hold at FF is +0.9 ps, on the payload
-inputs' budget (flat, over the tile boundaries, +14.2 ps); the 24 fF east load that followed the
-first attempt's slew miss changed no tile driver, and why that attempt's top missed the limit was
-not analysed; the top's IR peaks in the head were not analysed; the testbench's runs took 48 s
-at the tile and 51 s at the top, against the 40 s over which sign-off notes that gatesim and
-mutants run slow; the virus power fell to 31.3 mW per tile, not the 26 mW that the plan
-expected; after the top's record was updated, only the top's sign-off was run again, not the
-whole release run.
+Weaknesses of release 1.2, not rows: the top holds 16,300 hold buffers against release 1.1's
+11,519, with the top's own power unchanged (26.3 mW), because hold repair after global routing
+stops at its buffer cap and the ECO stage's first round then put 5,860 on the paths under its
+9 ps margin; where they stand and why this netlist needed more than release 1.1's was not
+analysed, and the top's IR drop on VDD rose from 0.62% to 0.70% with them. The top's control
+mutants catch 19 of 20: `issued` held at 1 inside `finish` survives, which by the reasoning in the
+run record changes nothing at the ports at the specified clocks, and no test was found to catch
+it. One trial placement of the new test rests on a cycle count taken from the RTL (a waiting
+access issues 14 `clk` edges after `rst_n` rises mid-cycle). The mend had no design review. From
+release 1.1 remain: the ECO stage routes two tile nets again by names (`_15548_`, `_08001_`)
+that the release-1.0 netlist gave them, which now name other nets; the top's flow reads input
+hold up to 5.9 ps better than sign-off, which the ECO stage covers with 9 ps of margin; the
+tile's own hold at FF is +0.9 ps, on the payload inputs' budget (flat, over the tile boundaries,
++19.9 ps); the top's IR peaks in the head were not analysed; the virus power is 31.3 mW per tile,
+not the 26 mW that the plan expected.
 
-Closed at release 1.0, in its release run:
+Release 1.1 (tag `v1.1`, [Release 1.1](runs/release_1_1.rst)) lowered the virus current at its
+cause at both levels ([Virus power cuts of release 1.1](runs/virus_cuts.rst)), and release 1.0
+(tag `v1.0`, [Release 1.0](runs/release_1_0.rst)) was the first full build to meet every timing
+target in sign-off. Both stand OPEN on the same four rows, and both carry the register-port fault. The
+table gives each release's own release run. Their benches drove no `reg_rst_n` pulse shorter
+than three `reg_clk` cycles, which hid the fault. To build a release again, clone the repository,
+`git checkout v1.2` (or `v1.1`, `v1.0`) and run `make signoff` there.
 
-- Both levels are built at full size from RTL through routing, an ECO stage and GDS, with no
-  router marker, and every timing target holds in each level's own sign-off (table below).
-- The tile's sign-off (run 9) passes every check but the static IR drop, DRC, the mutants
-  (30 of 30, 20 of 20) and the die-area goal among them: SIGNOFF OPEN on `ir` alone.
-- The top's sign-off (run 10) passes 28 checks, its timing audit (clocks, constraints,
-  exceptions), DRC, LVS, slack in both modes and corners, the mutants (29 of 30, 20 of 20) and
-  its figure record among them: SIGNOFF OPEN on `ir` and `levels`.
-- The project's own checks in the same run: flat timing in both modes at both corners (worst
-  setup +13.4 ps in func at SS, worst hold +6.2 ps in func and +6.8 ps in shift at FF), skew,
-  SLVT share, scan shift through all 175 chains, the four-state reset check and the hand-off
-  views timed afresh (`make handoff-check`; see [Hand-off](runs/handoff.rst)).
-- The bench tests the outcomes that the interface document gives where requests meet, and
-  sets each select of the tile in at least one of the eight copies (run `+test=selects` and
-  the workload's maps). It drove no `reg_rst_n` pulse shorter than three `reg_clk` cycles,
-  which hid the register-port fault above.
-- The DRC marker that a review draw found in every copy of the previous release's tile
-  (`V0.M1.AUX.3` on net `_08001_`) is gone: the ECO stage routes that net again from M2 up, and
-  the top's DRC with `--seed 2` passes on this release's layouts.
-
-At release 1.0, CI (`.ci/run`, which runs `make ci`) passed at its landing (commit `1303671`) in 1,545 s on a
-clean checkout with an empty HOME. On a clean clone of commit `71b79fd` (the release run's
-records), `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 1,488 s
-(25 minutes) on a quiet machine, and 24 of 24 in 2,059 s (34 minutes) on commit `a94632d` while
-three DRC draws ran beside it; the commits after `71b79fd` change documents only.
-
-Open at release 1.0, each a row in `signoff/pending` at the tag:
-
-- The tile's static IR drop: 4.18% on VDD and 3.11% on VSS on `u_tile_6`, the worst of the eight
-  bump alignments (2.5% to 3.8% on the others), against its 1.8% share. Two approaches were made,
-  uniform straps in three widths and pitches (best 6.06%) and M6 trunks under the bump rows (the
-  layout); wider M5 risers no longer routed. See [Tile grid](runs/tile_grid.rst).
-- The top's static IR drop with each tile counted at its own run's power: 0.71% on VDD and 0.81% on VSS
-  against its 0.6% share, worst inside `u_tile_3` between two bump squares, after M9 was run over
-  the whole die (from 1.05% and 1.02%). See [M9 over the whole top](runs/top_grid.rst).
-- The top's `levels` check, which needs a tile sign-off that passes, and the sum of the two
-  levels' drops (`ir_sum`: 4.89% on VDD and 4.57% on VSS at the worst alignments, against 2.4%).
-
-Mutant draws with other seeds ([Bench after the review draws](runs/bench_selects.rst)): the top
-catches 27 of 30 with seed 2 and 29 of 30 with seed 3, the tile 30 of 30 with both. The
-survivors left are selects that the bench sets in other tiles only (a full sweep of every tile
-needs about 3,500 more register writes), two that change nothing at the ports, and the register
-port's `issued` held at 1.
-
-Weaknesses at release 1.0, not rows: the top holds 17,547 hold buffers, of which one lies between two tiles and 8,217 pad paths that meet their margin without them (see [Hold buffers of the top](runs/top_hold.rst)); the
-bench's twelve runs took 51 s in all (55 s at the top) in the release run, where `make signoff`
-runs steps side by side, against the 40 s over which sign-off notes that gatesim and mutants run
-slow (about 34 s on a quiet machine); the DRC deck samples windows (36 of 108 at
-the tile, 237 of 1,185 at the top; draws with seeds 3 and 4 at the tile and 2 and 3 at the top
-passed on the release layouts).
-
-| Target | Limit | Release 1.0 (tag `v1.0`, release run) | Release 1.1 (tag `v1.1`, release run) | Main at `ab14565` (runs 22 and 23) |
+| Target | Limit | Release 1.0 (tag `v1.0`, release run) | Release 1.1 (tag `v1.1`, release run) | Release 1.2 (tag `v1.2`, release run) |
 |---|---|---|---|---|
-| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress (tile run 9) | 675.04, 675.04 (tile run 19) | 675.04, 675.04 (tile run 22) |
-| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (tile run 9) | +40.6 ps (tile run 19) | +40.6 ps (tile run 22) |
-| Hold at FF, tile | slack >= 0 | +1.0 ps (tile run 9) | +0.9 ps (tile run 19) | +0.9 ps (tile run 22) |
-| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps, 42 of 42 items (top run 10) | +12.3 ps, +8.2 ps, 42 of 42 items (top runs 20 and 21) | +29.1 ps, +8.1 ps, 42 of 42 items (top run 23) |
+| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress (tile run 9) | 675.04, 675.04 (tile run 19) | 675.04, 675.04 (tile run 24) |
+| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (tile run 9) | +40.6 ps (tile run 19) | +40.6 ps (tile run 24) |
+| Hold at FF, tile | slack >= 0 | +1.0 ps (tile run 9) | +0.9 ps (tile run 19) | +0.9 ps (tile run 24) |
+| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps, 42 of 42 items (top run 10) | +12.3 ps, +8.2 ps, 42 of 42 items (top runs 20 and 21) | +29.1 ps, +8.1 ps, 42 of 42 items (top run 25) |
 | Flat timing across the hierarchy | slack >= 0 | func SS +13.4 / +21.9 ps, FF +183.4 / +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps (`make flat-timing`) | func SS +5.5 / +18.8 ps, FF +180.1 / +5.1 ps; shift SS +956.8 / +18.8 ps, FF +1128.1 / +5.1 ps; over tile boundaries setup +77.3 ps (SS), hold +14.2 ps (FF) (`make flat-timing`) | func SS +26.5 / +18.8 ps, FF +183.4 / +5.1 ps; shift SS +917.5 / +18.8 ps, FF +1112.1 / +5.1 ps; over tile boundaries setup +54.7 ps (SS), hold +19.9 ps (FF) (`make flat-timing`) |
 | Skew within a tile | 60 ps | 18.0 ps (`make skew`) | 29.9 ps derated midpoints (`make skew`) | 29.9 ps (`make skew`) |
 | Skew across the hierarchy | 120 ps | 48.5 ps over 65,785 registers (`make skew`) | 54.3 ps over 65,825 registers (`make skew`) | 47.9 ps over 65,828 registers (`make skew`) |
-| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat, 22.4 ps top (runs 9 and 10, `make skew`) | 19.3 ps tile (tile run 19), 34.4 ps flat, over the 30 ps aim at 149 of 12,079 registers (`make skew`), 28.5 ps top (top run 21) | 19.3 ps tile (tile run 22), 20.2 ps flat, none over the 30 ps aim (`make skew`), 19.0 ps top (top run 23) |
-| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top (runs 9 and 10) | 41.4 ps tile, 35.0 ps top (runs 19 and 21) | 41.4 ps tile, 36.8 ps top (runs 22 and 23) |
+| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat, 22.4 ps top (runs 9 and 10, `make skew`) | 19.3 ps tile (tile run 19), 34.4 ps flat, over the 30 ps aim at 149 of 12,079 registers (`make skew`), 28.5 ps top (top run 21) | 19.3 ps tile (tile run 24), 20.2 ps flat, none over the 30 ps aim (`make skew`), 19.0 ps top (top run 25) |
+| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top (runs 9 and 10) | 41.4 ps tile, 35.0 ps top (runs 19 and 21) | 41.4 ps tile, 36.8 ps top (runs 24 and 25) |
 | Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | 57.7% (5,350 um2 of 9,278), outline set by the bump rows | as release 1.1 |
 | Tile die area (goal) | 9,900 um2 | 9,699 um2 | 9,705 um2 | 9,705 um2 |
 | Top die area (goal) | 114,000 um2 | 111,889 um2 | 111,897 um2 | 111,897 um2 |
 | Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | 23,409 synthesized, 32,749 placed | as release 1.1 |
 | Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | 9,795 synthesized (37,051 placed, 11,519 of them hold buffers) | 9,803 synthesized (40,531 placed, 16,300 of them hold buffers) |
 | SLVT share per level | 28% | 0% at both levels (`make slvt`) | 0% at both levels (`make slvt`) | 0% at both levels (`make slvt`) |
-| Virus power | (none) | 36.50 mW per tile, 319.84 mW in all | 31.34 mW per tile (tile run 19), 277.09 mW in all (top run 21) | 31.34 mW per tile (tile run 22), 277.05 mW in all (top run 23) |
-| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6` (open) | 3.03% VDD on `u_tile_5`, 2.98% VSS on `u_tile_0`, the worst of all eight (tile run 19 and one `--only power,ir` run per copy) (open) | as release 1.1 (tile run 22 and one `--only power,ir` run per copy) (open) |
-| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS (open) | 0.62% VDD, 0.69% VSS (top run 21, open) | 0.70% VDD, 0.70% VSS (top run 23, open) |
+| Virus power | (none) | 36.50 mW per tile, 319.84 mW in all | 31.34 mW per tile (tile run 19), 277.09 mW in all (top run 21) | 31.34 mW per tile (tile run 24), 277.05 mW in all (top run 25) |
+| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6` (open) | 3.03% VDD on `u_tile_5`, 2.98% VSS on `u_tile_0`, the worst of all eight (tile run 19 and one `--only power,ir` run per copy) (open) | as release 1.1 (tile run 24 and one `--only power,ir` run per copy) (open) |
+| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS (open) | 0.62% VDD, 0.69% VSS (top run 21, open) | 0.70% VDD, 0.70% VSS (top run 25, open) |
 | Sum of the two drops | 2.4% | 4.89% VDD, 4.57% VSS (open) | 3.65% VDD (`u_tile_5`), 3.67% VSS (`u_tile_0`) (`make ir-sum`, open) | 3.73% VDD (`u_tile_5`), 3.67% VSS (`u_tile_0`) (`make ir-sum`, open) |
 | Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains and 65,911 scan flops shift (`make check-scan`) |
 | Channels between tiles | 10 um | 6.13 um | 6.07 um | 6.07 um |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels (runs 19 and 21) | 100% and 100% at both levels (runs 22 and 23) |
-| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 by the design's own testbench alone), 29/30 and 20/20 at the top | 30/30 and 20/20 at the tile (29/30 by its own testbench alone), 29/30 and 20/20 at the top (runs 19 and 21) | 30/30 and 20/20 at the tile, 29/30 and 19/20 at the top (runs 22 and 23) |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels (runs 19 and 21) | 100% and 100% at both levels (runs 24 and 25) |
+| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 by the design's own testbench alone), 29/30 and 20/20 at the top | 30/30 and 20/20 at the tile (29/30 by its own testbench alone), 29/30 and 20/20 at the top (runs 19 and 21) | 30/30 and 20/20 at the tile, 29/30 and 19/20 at the top (runs 24 and 25) |
 
-The tile's drop at each of the eight alignments is in [Tile grid](runs/tile_grid.rst) for release 1.0 and in [Release 1.1](runs/release_1_1.rst) for release 1.1. Per-rail
+The tile's drop at each of the eight alignments is in [Tile grid](runs/tile_grid.rst) for release 1.0, in [Release 1.1](runs/release_1_1.rst) for release 1.1 and in [Release 1.2](runs/release_1_2.rst) for release 1.2. Per-rail
 IR maps of the virus run: [tile VDD](doc/images/ir_phv_tile_VDD.png),
-[tile VSS](doc/images/ir_phv_tile_VSS.png) (as `u_tile_5`, tile runs 19 and 22 alike),
-[top VDD](doc/images/ir_phv_top_VDD.png), [top VSS](doc/images/ir_phv_top_VSS.png) (top run 23). Report excerpts are in
+[tile VSS](doc/images/ir_phv_tile_VSS.png) (as `u_tile_5`, tile run 24),
+[top VDD](doc/images/ir_phv_top_VDD.png), [top VSS](doc/images/ir_phv_top_VSS.png) (top run 25). Report excerpts are in
 `runs/excerpts/`, the run table and records in [runs/](runs/README.rst).
 
 ## Layout
 
-| Level | Die (um), release 1.0 | Die (um), release 1.1 and main | Core (um), release 1.1 and main |
+| Level | Die (um), release 1.0 | Die (um), releases 1.1 and 1.2 | Core (um), releases 1.1 and 1.2 |
 |---|---|---|---|
 | `phv_tile` | 83.54 x 116.10 | 83.59 x 116.10 | 81.43 x 113.94 |
 | `phv_top` | 786.35 x 142.29 | 786.40 x 142.29 | 784.24 x 140.13 |
