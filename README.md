@@ -58,7 +58,8 @@ Closed in release 1.2, in its release run:
   four-state reset check at both levels; the hand-off views timed afresh within 8 ps of sign-off
   (`make handoff-check`).
 - CI: `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 741 s on a clean
-  clone of commit `d7cd3f5`, beside the release run.
+  clone of commit `d7cd3f5`, beside the release run, and in 533 s on a clean clone of `80c2adc`
+  (the release records) on a quiet machine.
 
 Open, each a row in `signoff/pending`:
 
