@@ -130,7 +130,8 @@ Clocks
 The two clocks are asynchronous in both modes, and each has 22 ps of setup
 and 8 ps of hold uncertainty. Every crossing between them lies inside the
 register port and its reset synchronizers and is bounded at 1.4 ns there,
-so the chip needs no phase relation between them. The arrivals are the
+so the chip needs no phase relation between them. The register port needs
+``clk`` at least twice as fast as ``reg_clk``. The arrivals are the
 derated midpoints that the project's skew script (``make skew``) found on
 the outputs of tile sign-off run 24 and top sign-off run 25 (release 1.2). They are the
 block's insertion delays, which the chip's clock tree balances against, and
@@ -145,9 +146,11 @@ port, on ``reg_clk`` and in its handshake flags on ``clk``. Both are active
 low. They can be asserted and released at any time, because each passes
 through a synchronizer that asserts at once, and any pulse resets its whole
 domain. The two are independent and can be asserted and released in any
-order. Both clocks must run while a reset is asserted, because every flop
-after the synchronizers resets on a clock edge. Outside reset either clock may
-stop while no register access is in flight. At power-up both resets are
+order. Both clocks must run while a reset is asserted, and ``clk`` also for
+six ``reg_clk`` cycles after ``reg_rst_n`` rises, because every flop after the
+synchronizers resets on a clock edge and the handshake flags must see the
+``reg_clk`` side leave its reset. After that either clock may stop while no
+register access is in flight. At power-up both resets are
 asserted together. Data outputs have no reset and are unknown until their
 first load.
 
