@@ -16,8 +16,12 @@ load_constraints 1
 # release 1.1's first top build; 5.9 ps on u_tile_6/scan_in[12] in its release run, of which 2.3 ps came
 # from a reference register of its own), so the top keeps more hold in hand than the tile
 set eco_hold_margin [expr {$::env(LEVEL) eq "phv_top" ? 9 : 2}]
+# The top pads only the ends that miss that margin. Padding the ends that met it too, the first round
+# once put 5,860 buffers on a layout with 211 failing ends, and left the res_data inputs of the
+# tiles a median of 30 ps of hold.
+set eco_hold_args [expr {$::env(LEVEL) eq "phv_top" ? {-hold_missed_only} : {}}]
 with_hold_cells {
-  repair_routed_timing -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules] \
+  repair_routed_timing -hold_margin $eco_hold_margin -hold_args $eco_hold_args -extract_args [list -ext_model_file $rules] \
     -route_args [list -output_drc $reports/eco_drc.rpt]
 }
 

@@ -14,8 +14,10 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
 # At the top, hold repair after global routing may go past the default cap of 20% buffers: stopped
-# there, it once left 3,500 ends up to 57 ps short, more than the ECO could catch up
-set hold_cap [expr {$::env(LEVEL) eq "phv_top" ? {-max_buffer_percent 40 -warn_on_max_buffer_count} : {}}]
+# there, it once left 3,500 ends up to 57 ps short, more than the ECO could catch up. It also pads
+# only the ends that miss the margin. Left to pad the ends that met it as well, it gave the head's
+# inputs a median of 33 ps over the margin here and hit the cap with 10,321 buffers.
+set hold_cap [expr {$::env(LEVEL) eq "phv_top" ? {-max_buffer_percent 40 -warn_on_max_buffer_count -hold_missed_only} : {}}]
 with_hold_cells {
   repair_timing -hold {*}$hold_cap -hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 6}]
 }
