@@ -119,13 +119,13 @@ Clocks
    * - ``clk``
      - 740.7 ps (1.35 GHz)
      - 10 ns
-     - 445.5 ps
-     - 47.9 ps over 65,828 registers
+     - 444.7 ps
+     - 46.0 ps over 65,828 registers
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
-     - 150.0 ps
-     - 3.9 ps over 89 registers
+     - 150.1 ps
+     - 4.0 ps over 89 registers
 
 The two clocks are asynchronous in both modes, and each has 22 ps of setup
 and 8 ps of hold uncertainty. Every crossing between them lies inside the
@@ -133,7 +133,7 @@ register port and its reset synchronizers and is bounded at 1.4 ns there,
 so the chip needs no phase relation between them. The register port needs
 ``clk`` at least twice as fast as ``reg_clk``. The arrivals are the
 derated midpoints that the project's skew script (``make skew``) found on
-the outputs of tile sign-off run 24 and top sign-off run 25 (release 1.2). They are the
+the outputs of tile sign-off run 24 and top sign-off run 28. They are the
 block's insertion delays, which the chip's clock tree balances against, and
 the hand-off constraints below hold them as numbers for each corner.
 
@@ -325,8 +325,8 @@ configuration uses the worst on VDD, ``u_tile_5``'s. The top is fed at
 points 2 um apart along its M9 straps inside the bump squares, and it counts
 each tile at the power of the tile's own sign-off run on the same GDS.
 
-The virus run draws 31.34 mW per tile (tile sign-off run 24) and 277.05 mW
-in all (top sign-off run 25), which leaves 26.3 mW in the top's own cells.
+The virus run draws 31.34 mW per tile (tile sign-off run 24) and 273.91 mW
+in all (top sign-off run 28), which leaves 23.2 mW in the top's own cells.
 
 .. list-table::
    :header-rows: 1
@@ -348,23 +348,23 @@ in all (top sign-off run 25), which leaves 26.3 mW in the top's own cells.
      - 1.8%
      - one ``--only power,ir`` run per copy on the tile of run 24
    * - top
-     - 0.70%
-     - 0.70%
+     - 0.68%
+     - 0.67%
      - 0.6%
-     - top sign-off run 25 (release 1.2)
+     - top sign-off run 28
    * - sum
-     - 3.73%
-     - 3.67%
+     - 3.71%
+     - 3.65%
      - 2.4%
      - the worst alignment of each rail with the top's drop
 
 The drop of each alignment, and each alignment's sum with the top's drop at
 the virus power and at 1.25 times it, are in the run record "IR drop over the
 eight bump alignments". The worst sums at 1.25 times the virus power are
-4.66% on VDD and 4.59% on VSS, against 3%. Both levels miss their shares (see
+4.64% on VDD and 4.56% on VSS, against 3%. Both levels miss their shares (see
 "Open items"). Per-rail maps of the virus run are in ``doc/images``
 (``ir_phv_tile_VDD.png`` and the like), drawn from tile sign-off run 24 and
-top sign-off run 25.
+top sign-off run 28.
 
 
 Scan
@@ -495,20 +495,20 @@ same either way, so the registers are timed as sign-off times them.
 
 ``make handoff-check`` loads the hand-off files in a fresh timer session for
 each mode and corner and compares the worst setup and hold slack with the
-sign-off report of the same layout, within 10 ps. On the release-1.2
-layouts (tile sign-off run 24, top sign-off run 25) every session passed.
-The tile's worst setup read 37.7 ps against sign-off's 40.6 ps and its worst
-hold 2.0 ps against 0.9 ps, and the top's 22.0 ps against 29.1 ps and 9.0 ps
-against 8.1 ps.
+sign-off report of the same layout, within 10 ps. On the layouts of tile
+sign-off run 24 and top sign-off run 28 every session passed. The tile's
+worst setup read 37.7 ps against sign-off's 40.6 ps and its worst hold
+2.0 ps against 0.9 ps, and the top's 20.8 ps against 25.0 ps and 6.4 ps
+against 5.0 ps.
 
 
 Open items
 ==========
 
-The block is not signed off. In release 1.2 the tile's sign-off (run 24)
-passes every check but the static IR drop. The top's sign-off (run 25)
-passes 28 checks and is open on its IR drop and on the levels check (see
-*Release 1.2* in the run records).
+The block is not signed off. The tile's sign-off (run 24) passes every
+check but the static IR drop. The top's sign-off (run 28) is open on its IR
+drop and on the levels check (see *Hold padding of the top* in the run
+records).
 
 .. list-table::
    :header-rows: 1
@@ -524,12 +524,12 @@ passes 28 checks and is open on its IR drop and on the levels check (see
        every cycle in the virus run. The current reaches the nearest feed
        over the 0.6 um M5 risers and M6.
    * - top IR drop
-     - 0.70% on VDD, 0.70% on VSS against 0.6%
+     - 0.68% on VDD, 0.67% on VSS against 0.6%
      - Both peaks lie in the head's region west of the tile row, at clock
-       leaf buffers among the skids and the hold buffers of the head's
-       inputs. The current drawn there was not analysed further.
+       leaf buffers that drive the skids' clock gates, where the skid and
+       head registers and the clock draw most of the current.
    * - IR sum
-     - 3.73% on VDD, 3.67% on VSS against 2.4%
+     - 3.71% on VDD, 3.65% on VSS against 2.4%
      - Each level misses its share.
    * - levels check of the top
      - open

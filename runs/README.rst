@@ -833,3 +833,83 @@ decided something is linked in the last column.
      - 0
      - 4,741 (own cells)
      - `Release 1.2 <release_1_2.rst>`_
+   * - R39
+     - top
+     - ECO, final, trial on R38's tree: hold cap after global routing 60%; 20,383 hold buffers (14,301 at global route, 5,966 in the ECO); not kept
+     - +7.2
+     - 0
+     - +8.4
+     - 
+     - 0
+     - 
+     - `Hold padding of the top <top_hold_padding.rst>`_
+   * - R40
+     - top
+     - ECO, final, trial on R38's route: ECO without its slew repair, a test of the cause; 12,760 hold buffers; not kept
+     - +9.0
+     - 0
+     - +4.8
+     - 
+     - 0
+     - 
+     - `Hold padding of the top <top_hold_padding.rst>`_
+   * - R41
+     - top
+     - ECO, final, trial on R38's route: the ECO pads only the ends that miss its margin; 10,499 hold buffers; not kept
+     - +9.1
+     - 0
+     - +4.8
+     - 
+     - 0
+     - 
+     - `Hold padding of the top <top_hold_padding.rst>`_
+   * - R42
+     - both
+     - ECO, final, trial: both stages pad only missed ends at both levels, which changed the tile and so the top from its floorplan; 6,575 hold buffers in the top; not kept
+     - +15.6
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 81,685
+     - `Hold padding of the top <top_hold_padding.rst>`_
+   * - R43
+     - top
+     - ECO, final, on R37's tile and R38's tree, from ``4a450c0``: both stages pad only missed ends at the top; 8,897 hold buffers (8,261 at global route, 636 in the ECO)
+     - +5.3
+     - 0
+     - +7.6
+     - 
+     - 0
+     - 81,868
+     - `Hold padding of the top <top_hold_padding.rst>`_
+   * - SO26
+     - top
+     - sign-off, ``--only slack,electrical,power,ir``, on R42 with its own tile views; IR 0.587% VDD, 0.610% VSS with the tiles at their Liberty power only
+     - +32.6
+     - 0
+     - +4.9
+     - 
+     - 
+     - 
+     - `Hold padding of the top <top_hold_padding.rst>`_
+   * - SO27
+     - top
+     - sign-off, ``--only slack,electrical,power,ir``, on R43; IR 0.650% VDD, 0.654% VSS with the tiles at their Liberty power only; top's own power 23.17 mW
+     - +25.0
+     - 0
+     - +5.0
+     - 
+     - 
+     - 
+     - `Hold padding of the top <top_hold_padding.rst>`_
+   * - SO28
+     - top
+     - sign-off, whole, with ``--record``, on R43 at ``4a450c0``; OPEN on ``ir`` (0.68% VDD, 0.67% VSS) and ``levels``, 27 passed, record written; top's own power 23.2 mW (273.91 mW in all); then ``make ir-sum`` (3.71% VDD, 3.65% VSS), flat timing, skew, scan shift and ``make handoff-check`` (all passed but ``ir_sum``)
+     - +25.0
+     - 0
+     - +5.0
+     - 
+     - 0
+     - 4,121 (own cells)
+     - `Hold padding of the top <top_hold_padding.rst>`_
