@@ -913,3 +913,13 @@ decided something is linked in the last column.
      - 0
      - 4,121 (own cells)
      - `Hold padding of the top <top_hold_padding.rst>`_
+   * - SO29
+     - top
+     - sign-off, whole, on R43 at ``8e6ca65`` (the main build folder, its own output folder), beside CI; OPEN on ``ir`` (0.68% VDD, 0.67% VSS) and ``levels``, 28 passed, record 20 of 20 against run 28's figures
+     - +25.0
+     - 0
+     - +5.0
+     - 
+     - 0
+     - 4,121 (own cells)
+     - `Hold padding of the top <top_hold_padding.rst>`_

@@ -59,7 +59,8 @@ Closed in release 1.2, in its release run:
   (`make handoff-check`).
 - CI: `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 741 s on a clean
   clone of commit `d7cd3f5`, beside the release run, and in 533 s on a clean clone of `80c2adc`
-  (the release records) on a quiet machine.
+  (the release records) on a quiet machine. On main it passed 24 of 24 in 903 s on a clean clone
+  of `8e6ca65`, beside top sign-off run 29.
 
 Open, each a row in `signoff/pending`:
 
@@ -79,7 +80,7 @@ that miss its margin, after global routing and in the ECO ([Hold padding of the 
 The RTL and the tile are release 1.2's. Release 1.2's top held 16,300 hold buffers because hold
 repair also padded ends that met its margin; the new top (R43) holds 8,897. Its whole sign-off
 (top run 28, on commit `4a450c0` in the main build folder) is SIGNOFF OPEN on `ir` and `levels`,
-27 passed and its figure record written (run 29, which compares it, is in the run table): setup
+27 passed and its figure record written; run 29 on the same layout passed 28, record 20 of 20: setup
 +25.0 ps at SS, hold +5.0 ps at FF (`scan_in[27]` into `u_tile_1`), worst slew 0.236 ns, clock
 slew 37.0 ps, port registers within 18.2 ps, virus power 273.91 mW (the top's own 23.2 mW). Its
 IR drop is 0.68% on VDD and 0.67% on VSS, against release 1.2's 0.70% and 0.70% and release
