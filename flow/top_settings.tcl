@@ -20,8 +20,11 @@ source $::env(FLOW_DIR)/bumps.tcl
 # M6 follows the tile's own M6 straps, so that pins placed clear of the tile's straps are clear of the
 # top's too. M8 and M9 straps over 1 um wide need 1 um between them. M8 and M9 are 2 um wide, the
 # widest the deck allows for those layers, on a 6 um pitch (a pair takes 5 um), which adds about 8% of
-# M8/M9 metal over 1.6 um straps on a 5.2 um pitch
-set top_m5 {0.504 0.1 5.4 0.3}
+# M8/M9 metal over 1.6 um straps on a 5.2 um pitch.
+# M5 pairs stand 2.7 um apart, so that no cell of the head or tail lies more than about 1.35 um along
+# its row's M1/M2 rails (18 nm wide) from a riser to M5. At 5.4 um a clock leaf buffer midway between
+# two pairs dropped about 1.8 mV on the rails alone, over the 2.3 mV that the grid above brought to it.
+set top_m5 {0.504 0.1 2.7 0.3}
 set top_m6 {0.544 0.1 5.4 4.473}
 set top_m7 {0.544 0.128 4.32 0.2}
 # Over the tile row a second set of M7 pairs sits halfway between the first, which doubles the M7
