@@ -59,9 +59,11 @@ lassign $top_m7 m7_width m7_spacing m7_pitch m7_offset
 set m7_blocked {}
 for {set x [expr {$top_margin + $m7_offset}]} {$x < $die_width} {set x [expr {$x + $m7_pitch}]} {
   lappend m7_blocked [list $x [expr {$x + 2 * $m7_width + $m7_spacing}]]
-  set shifted [expr {$x + $top_m7_tile_shift}]
-  if {$shifted >= $first_x && $shifted + 2 * $m7_width + $m7_spacing <= $first_x + 7 * $tile_step + $tile_width} {
-    lappend m7_blocked [list $shifted [expr {$shifted + 2 * $m7_width + $m7_spacing}]]
+  foreach shift $top_m7_tile_shifts {
+    set shifted [expr {$x + $shift}]
+    if {$shifted >= $first_x && $shifted + 2 * $m7_width + $m7_spacing <= $first_x + 7 * $tile_step + $tile_width} {
+      lappend m7_blocked [list $shifted [expr {$shifted + 2 * $m7_width + $m7_spacing}]]
+    }
   }
 }
 

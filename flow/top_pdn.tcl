@@ -1,5 +1,5 @@
 # Top power grid: rails and M5/M6 straps for the top's own cells, M7 straps over the tiles' M6 pins
-# (twice as many over the tile row), and an M8 and M9 mesh
+# (three times as many over the tile row), and an M8 and M9 mesh
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -14,14 +14,16 @@ foreach {layer setting} [list M5 $top_m5 M6 $top_m6 M7 $top_m7 M8 $top_m8 M9 $to
   add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
-# Second M7 set over the tile row
+# More M7 sets over the tile row
 lassign $top_m7 width spacing pitch offset
 set row_start [expr {$first_x - $top_margin}]
 set row_end [expr {$first_x + 7 * $tile_step + $tile_width - $top_margin}]
-set shifted [expr {$offset + $top_m7_tile_shift}]
-set shifted [expr {$shifted + ceil(($row_start - $shifted) / $pitch) * $pitch}]
-set count [expr {int(floor(($row_end - 2 * $width - $spacing - $shifted) / $pitch)) + 1}]
-add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $shifted -number_of_straps $count
+foreach shift $top_m7_tile_shifts {
+  set shifted [expr {$offset + $shift}]
+  set shifted [expr {$shifted + ceil(($row_start - $shifted) / $pitch) * $pitch}]
+  set count [expr {int(floor(($row_end - 2 * $width - $spacing - $shifted) / $pitch)) + 1}]
+  add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $shifted -number_of_straps $count
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -27,9 +27,10 @@ source $::env(FLOW_DIR)/bumps.tcl
 set top_m5 {0.504 0.1 2.7 0.3}
 set top_m6 {0.544 0.1 5.4 4.473}
 set top_m7 {0.544 0.128 4.32 0.2}
-# Over the tile row a second set of M7 pairs sits halfway between the first, which doubles the M7
-# that carries the tiles' current down to their M6 trunks; the head's and tail's M7 pins keep their tracks
-set top_m7_tile_shift 2.16
+# Over the tile row two more sets of M7 pairs sit a third and two thirds of the way between the first,
+# a pair every 1.44 um, which triples the M7 that carries the tiles' current down to their M6 pins; the
+# head's and tail's M7 pins keep their tracks
+set top_m7_tile_shifts {1.44 2.88}
 set top_m8 {2.0 1.0 6.0 0.5}
 set top_m9 {2.0 1.0 6.0 0.5}
 
