@@ -119,13 +119,13 @@ Clocks
    * - ``clk``
      - 740.7 ps (1.35 GHz)
      - 10 ns
-     - 444.7 ps
-     - 46.0 ps over 65,828 registers
+     - 456.5 ps
+     - 40.5 ps over 65,828 registers
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
-     - 150.1 ps
-     - 4.0 ps over 89 registers
+     - 157.5 ps
+     - 4.5 ps over 89 registers
 
 The two clocks are asynchronous in both modes, and each has 22 ps of setup
 and 8 ps of hold uncertainty. Every crossing between them lies inside the
@@ -133,7 +133,7 @@ register port and its reset synchronizers and is bounded at 1.4 ns there,
 so the chip needs no phase relation between them. The register port needs
 ``clk`` at least twice as fast as ``reg_clk``. The arrivals are the
 derated midpoints that the project's skew script (``make skew``) found on
-the outputs of tile sign-off run 24 and top sign-off run 28. They are the
+the outputs of tile sign-off run 30 and top sign-off run 38. They are the
 block's insertion delays, which the chip's clock tree balances against, and
 the hand-off constraints below hold them as numbers for each corner.
 
@@ -223,10 +223,12 @@ pins on M5 and M6 keep off the straps. The bands sit at 4.84, 54.84 and
 the tile row starts 20.16 um above the top's south edge.
 
 The top's own cells in the head, the tail and the margins have the same
-rails and M5 and M6 straps, with its M6 straps in line with the tiles', so
-that a pin placed clear of one is clear of the other. M7 straps run from
-south to north over the whole die, with a second set halfway between them
-over the tile row, and are joined by vias to every tile M6 strap that they
+rails and M6 straps, with its M6 straps in line with the tiles', so
+that a pin placed clear of one is clear of the other. Their M5 pairs stand
+at half the tile's pitch, so that no cell lies more than about 1.35 um
+along its rails from a riser. M7 straps run from
+south to north over the whole die, with two more sets between them over the
+tile row, a pair every 1.44 um there, and are joined by vias to every tile M6 strap that they
 cross. These vias use a cut pitch of 0.34 by 0.08 um,
 because the default pitch breaks the via spacing rule. M8 straps run from
 west to east over the whole die, and M9 straps from south to north. An M9
@@ -279,7 +281,7 @@ the spacing between the two.
      - south to north, own cells
      - 0.504
      - 0.1
-     - 5.4
+     - 2.7
    * - top
      - M6
      - west to east, own cells
@@ -288,8 +290,8 @@ the spacing between the two.
      - 5.4
    * - top
      - M7
-     - south to north, joined to the tiles' M6; a second set over the tile
-       row, shifted by 2.16 um
+     - south to north, joined to the tiles' M6; two more sets over the tile
+       row, shifted by 1.44 and 2.88 um
      - 0.544
      - 0.128
      - 4.32
@@ -325,8 +327,9 @@ configuration uses the worst on VDD, ``u_tile_5``'s. The top is fed at
 points 2 um apart along its M9 straps inside the bump squares, and it counts
 each tile at the power of the tile's own sign-off run on the same GDS.
 
-The virus run draws 31.34 mW per tile (tile sign-off run 24) and 273.91 mW
-in all (top sign-off run 28), which leaves 23.2 mW in the top's own cells.
+The virus run draws 31.34 mW per tile (tile sign-off runs 24 and 30) and
+277.71 mW in all (top sign-off run 38), which leaves 27.0 mW in the top's own
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -348,23 +351,24 @@ in all (top sign-off run 28), which leaves 23.2 mW in the top's own cells.
      - 1.8%
      - one ``--only power,ir`` run per copy on the tile of run 24
    * - top
-     - 0.68%
-     - 0.67%
+     - 0.59%
+     - 0.61%
      - 0.6%
-     - top sign-off run 28
+     - top sign-off run 38
    * - sum
-     - 3.71%
-     - 3.65%
+     - 3.62%
+     - 3.59%
      - 2.4%
      - the worst alignment of each rail with the top's drop
 
 The drop of each alignment, and each alignment's sum with the top's drop at
 the virus power and at 1.25 times it, are in the run record "IR drop over the
 eight bump alignments". The worst sums at 1.25 times the virus power are
-4.64% on VDD and 4.56% on VSS, against 3%. Both levels miss their shares (see
+4.52% on VDD and 4.48% on VSS, against 3%. The tile misses its share on both
+rails and the top on VSS (see
 "Open items"). Per-rail maps of the virus run are in ``doc/images``
 (``ir_phv_tile_VDD.png`` and the like), drawn from tile sign-off run 24 and
-top sign-off run 28.
+top sign-off run 38.
 
 
 Scan
@@ -496,18 +500,19 @@ same either way, so the registers are timed as sign-off times them.
 ``make handoff-check`` loads the hand-off files in a fresh timer session for
 each mode and corner and compares the worst setup and hold slack with the
 sign-off report of the same layout, within 10 ps. On the layouts of tile
-sign-off run 24 and top sign-off run 28 every session passed. The tile's
+sign-off run 30 and top sign-off run 38 every session passed. The tile's
 worst setup read 37.7 ps against sign-off's 40.6 ps and its worst hold
-2.0 ps against 0.9 ps, and the top's 20.8 ps against 25.0 ps and 6.4 ps
-against 5.0 ps.
+2.0 ps against 0.9 ps, and the top's 21.3 ps against 24.2 ps and 9.0 ps
+against 5.4 ps.
 
 
 Open items
 ==========
 
-The block is not signed off. The tile's sign-off (run 24) passes every
-check but the static IR drop. The top's sign-off (run 28) is open on its IR
-drop and on the levels check (see *Hold padding of the top* in the run
+The block is not signed off. The tile's sign-off (runs 24 and 30) passes
+every check but the static IR drop. The top's sign-off (run 38) is open on
+its IR drop on VSS and on the levels check (see *M9 over the whole top*,
+section "Denser M5 in the head and more M7 over the tiles", in the run
 records).
 
 .. list-table::
@@ -524,13 +529,14 @@ records).
        every cycle in the virus run. The current reaches the nearest feed
        over the 0.6 um M5 risers and M6.
    * - top IR drop
-     - 0.68% on VDD, 0.67% on VSS against 0.6%
-     - Both peaks lie in the head's region west of the tile row, at clock
-       leaf buffers that drive the skids' clock gates, where the skid and
-       head registers and the clock draw most of the current.
+     - 0.61% on VSS against 0.6% (0.59% on VDD passes)
+     - The peak lies over ``u_tile_3`` at mid-height, 26 um east of the VSS
+       bump at (325, 75), where the tiles' current comes down from M9 and
+       M8 over three sets of M7 pairs to the tiles' M6 pins; M7, M8 and M9
+       hold as much supply metal there as their widest straps allow.
    * - IR sum
-     - 3.71% on VDD, 3.65% on VSS against 2.4%
-     - Each level misses its share.
+     - 3.62% on VDD, 3.59% on VSS against 2.4%
+     - The tile misses its share on both rails, the top on VSS.
    * - levels check of the top
      - open
      - The tile's own sign-off is open on its IR drop.

@@ -923,3 +923,123 @@ decided something is linked in the last column.
      - 0
      - 4,121 (own cells)
      - `Hold padding of the top <top_hold_padding.rst>`_
+   * - R44
+     - top
+     - ECO, final, from ``367b339``: R43's flow with the top's M5 pairs at 2.7 um; 8,975 hold buffers
+     - +0.6
+     - 0
+     - +8.6
+     - 1
+     - 0
+     - 82,104
+     - `M9 over the whole top <top_grid.rst>`_
+   * - R45
+     - top
+     - ECO, final, trial: M5 pairs 0.216 um wide at 2.7 um; 7,971 hold buffers; not kept
+     - +1.7
+     - 0
+     - +0.5
+     - not read
+     - 0
+     - 81,634
+     - `M9 over the whole top <top_grid.rst>`_
+   * - R46
+     - top
+     - ECO, final, from ``d387d79``: R44 with three sets of M7 pairs over the tile row; 10,110 hold buffers
+     - +6.2
+     - 0
+     - +9.0
+     - 2
+     - 0
+     - 82,253
+     - `M9 over the whole top <top_grid.rst>`_
+   * - SO30
+     - tile
+     - sign-off, whole, on R37's tile built again from ``1a985ec`` on a new machine; OPEN on ``ir``, 27 passed, every figure as tile run 24 (31.342 mW); then one ``--only power,ir`` run per copy (3.03% VDD at ``u_tile_5``, 2.98% VSS at ``u_tile_0``, as before)
+     - +40.6
+     - 0
+     - +0.9
+     - 
+     - 0
+     - 5,350
+     - `M9 over the whole top <top_grid.rst>`_
+   * - SO31
+     - top
+     - sign-off, ``--only power,ir``, on R43 built again from ``1a985ec`` (8,897 hold buffers, as before); IR 0.650% VDD, 0.654% VSS with the tiles at their Liberty power only, as run 27
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `M9 over the whole top <top_grid.rst>`_
+   * - SO32
+     - top
+     - sign-off, ``--only slack,power,ir``, on R44; IR 0.432% VDD (tail), 0.537% VSS (head) with the tiles at their Liberty power only; top's own power 25.40 mW
+     - +14.4
+     - 0
+     - +3.8
+     - 
+     - 
+     - 
+     - `M9 over the whole top <top_grid.rst>`_
+   * - SO33
+     - top
+     - sign-off, ``--only slack,power,ir``, on R45; IR 0.517% VDD, 0.640% VSS with the tiles at their Liberty power only; top's own power 21.08 mW
+     - +22.4
+     - 0
+     - +1.1
+     - 
+     - 
+     - 
+     - `M9 over the whole top <top_grid.rst>`_
+   * - SO34
+     - top
+     - sign-off, whole, on R44 at ``367b339`` without the top's ``ir`` row in ``signoff/pending``; stopped after ``ir`` failed: 0.607% VDD, 0.650% VSS, both over ``u_tile_3``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `M9 over the whole top <top_grid.rst>`_
+   * - SO35
+     - top
+     - sign-off, whole, with ``--record``, on R44 at ``367b339`` with the ``ir`` row again; OPEN on ``ir`` (0.61% VDD, 0.65% VSS) and ``levels``, 27 passed, record written
+     - +14.4
+     - 0
+     - +3.8
+     - 
+     - 0
+     - 
+     - `M9 over the whole top <top_grid.rst>`_
+   * - SO36
+     - top
+     - sign-off, ``--only power,ir`` with ``runs/top_tiles_power.toml``, on R44: 0.6073% VDD, 0.64968% VSS, as run 35 to the last digit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `M9 over the whole top <top_grid.rst>`_
+   * - SO37
+     - top
+     - sign-off, ``--only slack,power,ir`` with ``runs/top_tiles_power.toml``, on R46: 0.587% VDD, 0.611% VSS over ``u_tile_3``; 277.71 mW in all
+     - +24.2
+     - 0
+     - +5.4
+     - 
+     - 
+     - 
+     - `M9 over the whole top <top_grid.rst>`_
+   * - SO38
+     - top
+     - sign-off, whole, with ``--record``, on R46 at ``d387d79``; OPEN on ``ir`` (VDD 0.587% passes, VSS 0.611%) and ``levels``, 27 passed, record written; 277.71 mW in all; then ``make ir-sum`` (3.62% VDD, 3.59% VSS), flat timing, skew, SLVT, scan shift, reset check and ``make handoff-check`` (all passed but ``ir_sum``)
+     - +24.2
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 4,506 (own cells)
+     - `M9 over the whole top <top_grid.rst>`_

@@ -17,7 +17,7 @@ theirs at 53.2 um) with the merge beside and east of them and over the result pi
 payload's two stages lie in the south-west. The routed tile is in
 [doc/images/tile.png](doc/images/tile.png) and the top in [doc/images/top.png](doc/images/top.png).
 The tile's pictures are of the release-1.1 layout, which release 1.2 keeps (R37 reproduced it
-exactly), and the top's picture and IR maps are of the top on main after release 1.2 (R43).
+exactly), and the top's picture and IR maps are of the top on main after release 1.2 (R46).
 
 ## Status
 
@@ -67,35 +67,42 @@ Open, each a row in `signoff/pending`:
 - The tile's static IR drop: 3.03% on VDD and 2.78% on VSS at `u_tile_5`'s alignment in tile run
   24 (2.28% to 3.03% on VDD and 2.00% to 2.98% on VSS over the eight), against 1.8%, after three
   approaches: uniform straps, M6 trunks under the bump rows, and the virus current at its cause.
-- The top's static IR drop: 0.68% on VDD and 0.67% on VSS against 0.6% on main (top run 28;
-  0.70% and 0.70% in release 1.2's run 25), both peaks in the head's region at clock leaf buffers
-  that drive the skids' gates, with 2 um M8 and M9; a second set of M7 pairs over the head, which
-  has only the first, was not tried, nor more M7 over the tiles, where M7 is already 56% straps
-  and carries the top's signals.
-- `levels`, which needs the tile's sign-off to pass, and `ir_sum`: 3.71% on VDD (`u_tile_5`) and
-  3.65% on VSS (`u_tile_0`) against 2.4% on main (3.73% and 3.67% in release 1.2).
+- The top's static IR drop on VSS: 0.61% against 0.6% on main (top run 38; VDD passes at 0.59%),
+  at mid-height over `u_tile_3`, where the tiles' current comes down to their M6 pins over three
+  sets of M7 pairs (84% of M7 over the tile row, the most its widest straps allow) and M8 and M9
+  at their widest and densest.
+- `levels`, which needs the tile's sign-off to pass, and `ir_sum`: 3.62% on VDD (`u_tile_5`) and
+  3.59% on VSS (`u_tile_0`) against 2.4% on main (3.73% and 3.67% in release 1.2).
 
-Since release 1.2, main (`4a450c0`) lays the top out with hold repair that pads only the ends
-that miss its margin, after global routing and in the ECO ([Hold padding of the top](runs/top_hold_padding.rst)).
-The RTL and the tile are release 1.2's. Release 1.2's top held 16,300 hold buffers because hold
-repair also padded ends that met its margin; the new top (R43) holds 8,897. Its whole sign-off
-(top run 28, on commit `4a450c0` in the main build folder) is SIGNOFF OPEN on `ir` and `levels`,
-27 passed and its figure record written; run 29 on the same layout passed 28, record 20 of 20: setup
-+25.0 ps at SS, hold +5.0 ps at FF (`scan_in[27]` into `u_tile_1`), worst slew 0.236 ns, clock
-slew 37.0 ps, port registers within 18.2 ps, virus power 273.91 mW (the top's own 23.2 mW). Its
-IR drop is 0.68% on VDD and 0.67% on VSS, against release 1.2's 0.70% and 0.70% and release
-1.1's 0.62% and 0.69%, and `make ir-sum` gives 3.71% on VDD (`u_tile_5`) and 3.65% on VSS
-(`u_tile_0`). The VSS figures are back within release 1.1's, the VDD figures are not: both peaks
-stay at clock leaf buffers among the head's skid gates. Flat timing, skew, SLVT, scan shift and
-the hand-off check were run on it in the same build folder (the last column of the table). No
-release has been made from it.
+Since release 1.2, main lays the top out with hold repair that pads only the ends that miss its
+margin, after global routing and in the ECO (`4a450c0`, [Hold padding of the top after the
+register-port repair](runs/top_hold_padding.rst)), with the top's M5 pairs 2.7 um apart in place of
+5.4 um (`367b339`) and three sets of M7 pairs over the tile row in place of two (`d387d79`)
+([M9 over the whole top](runs/top_grid.rst), section "Denser M5 in the head and more M7 over the
+tiles"). The RTL and the tile are release 1.2's. At 5.4 um a clock leaf buffer midway between two
+M5 pairs in the head dropped about 1.8 mV on its rails alone; with the denser M5 the head's peaks
+went, and the worst points lie over `u_tile_3`, where the third M7 set took VDD under the share.
+The top (R46, 10,110 hold buffers) was laid out on a new machine, whose build folder was
+rebuilt from the sources, and its whole sign-off (top run 38, on commit `d387d79` in the main
+build folder, beside tile run 30 on the same tile as release 1.2) is SIGNOFF OPEN on `ir` and
+`levels`, 27 passed and its figure record written: setup +24.2 ps at SS, hold +5.4 ps at FF
+(inside the register port's scan path), worst slew 0.241 ns, clock slew 37.1 ps, port registers
+within 20.8 ps, virus power 277.71 mW (the top's own 27.0 mW). Its IR drop is 0.59% on VDD and
+0.61% on VSS, against 0.68% and 0.67% on R43 (run 28), release 1.2's 0.70% and 0.70% and release
+1.1's 0.62% and 0.69%, and `make ir-sum` gives 3.62% on VDD (`u_tile_5`) and 3.59% on VSS
+(`u_tile_0`). Flat timing, skew, SLVT, scan shift, the four-state reset check and the hand-off
+check were run on it in the same build folder (the last column of the table). No release has been
+made from it.
 
 Weaknesses of release 1.2, not rows: the top holds 16,300 hold buffers against release 1.1's
 11,519, because hold repair also padded ends that met its margin, and the top's IR drop on VDD
-rose from 0.62% to 0.70% with them (mended on main as above). Main's top keeps 5.0 ps of hold
-in sign-off where release 1.2's kept 8.1 ps, and its head inputs still hold a median of 41 ps of
-hold at FF in the flow, over chains that serve several skid registers; neither was analysed
-further. The top's control
+rose from 0.62% to 0.70% with them (mended on main as above). Main's top keeps 5.4 ps of hold
+in sign-off where release 1.2's kept 8.1 ps, and on R43 its head inputs held a median of 41 ps of
+hold at FF in the flow, over chains that serve several skid registers (not measured on R46);
+neither was analysed further. The top's own virus power differs from layout to layout by more
+than its grid explains (23.2 mW on R43, 27.0 mW on R46, 21.1 to 25.4 mW in the trials), with
+more repair buffers where it is higher; this was not analysed. Flat setup through the tile
+boundaries fell from +89.8 ps on R43 to +31.4 ps on R46. The top's control
 mutants catch 19 of 20: `issued` held at 1 inside `finish` survives, which by the reasoning in the
 run record changes nothing at the ports at the specified clocks, and no test was found to catch
 it. One trial placement of the new test rests on a cycle count taken from the RTL (a waiting
@@ -104,7 +111,7 @@ release 1.1 remain: the ECO stage routes two tile nets again by names (`_15548_`
 that the release-1.0 netlist gave them, which now name other nets; the top's flow reads input
 hold up to 5.9 ps better than sign-off, which the ECO stage covers with 9 ps of margin; the
 tile's own hold at FF is +0.9 ps, on the payload inputs' budget (flat, over the tile boundaries,
-+19.9 ps); the top's IR peaks in the head were not analysed; the virus power is 31.3 mW per tile,
++19.9 ps); the virus power is 31.3 mW per tile,
 not the 26 mW that the plan expected.
 
 Release 1.1 (tag `v1.1`, [Release 1.1](runs/release_1_1.rst)) lowered the virus current at its
@@ -115,36 +122,36 @@ table gives each release's own release run. Their benches drove no `reg_rst_n` p
 than three `reg_clk` cycles, which hid the fault. To build a release again, clone the repository,
 `git checkout v1.2` (or `v1.1`, `v1.0`) and run `make signoff` there.
 
-| Target | Limit | Release 1.0 (tag `v1.0`, release run) | Release 1.1 (tag `v1.1`, release run) | Release 1.2 (tag `v1.2`, release run) | Main after release 1.2 (`4a450c0`, top run 28) |
+| Target | Limit | Release 1.0 (tag `v1.0`, release run) | Release 1.1 (tag `v1.1`, release run) | Release 1.2 (tag `v1.2`, release run) | Main after release 1.2 (`d387d79`, top run 38) |
 |---|---|---|---|---| --- |
-| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress (tile run 9) | 675.04, 675.04 (tile run 19) | 675.04, 675.04 (tile run 24) | 675.04, 675.04 (top run 28) |
-| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (tile run 9) | +40.6 ps (tile run 19) | +40.6 ps (tile run 24) | as release 1.2 |
-| Hold at FF, tile | slack >= 0 | +1.0 ps (tile run 9) | +0.9 ps (tile run 19) | +0.9 ps (tile run 24) | as release 1.2 |
-| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps, 42 of 42 items (top run 10) | +12.3 ps, +8.2 ps, 42 of 42 items (top runs 20 and 21) | +29.1 ps, +8.1 ps, 42 of 42 items (top run 25) | +25.0 ps, +5.0 ps, 42 of 42 items (top run 28) |
-| Flat timing across the hierarchy | slack >= 0 | func SS +13.4 / +21.9 ps, FF +183.4 / +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps (`make flat-timing`) | func SS +5.5 / +18.8 ps, FF +180.1 / +5.1 ps; shift SS +956.8 / +18.8 ps, FF +1128.1 / +5.1 ps; over tile boundaries setup +77.3 ps (SS), hold +14.2 ps (FF) (`make flat-timing`) | func SS +26.5 / +18.8 ps, FF +183.4 / +5.1 ps; shift SS +917.5 / +18.8 ps, FF +1112.1 / +5.1 ps; over tile boundaries setup +54.7 ps (SS), hold +19.9 ps (FF) (`make flat-timing`) | func SS +18.6 / +18.8 ps, FF +183.0 / +5.1 ps; shift SS +916.0 / +18.8 ps, FF +1112.8 / +5.1 ps; over tile boundaries setup +89.8 ps (SS), hold +8.3 ps (FF) (`make flat-timing`) |
+| Throughput per thread | 675 Mpps | 675.04 ingress, 675.04 egress (tile run 9) | 675.04, 675.04 (tile run 19) | 675.04, 675.04 (tile run 24) | 675.04, 675.04 (top run 38) |
+| Setup at SS, tile | 740.7 ps, slack >= 0 | +38.7 ps (tile run 9) | +40.6 ps (tile run 19) | +40.6 ps (tile run 24) | as release 1.2 (tile run 30) |
+| Hold at FF, tile | slack >= 0 | +1.0 ps (tile run 9) | +0.9 ps (tile run 19) | +0.9 ps (tile run 24) | as release 1.2 (tile run 30) |
+| Setup and hold, top | slack >= 0 | +15.0 ps, +6.7 ps, 42 of 42 items (top run 10) | +12.3 ps, +8.2 ps, 42 of 42 items (top runs 20 and 21) | +29.1 ps, +8.1 ps, 42 of 42 items (top run 25) | +24.2 ps, +5.4 ps, 42 of 42 items (top run 38) |
+| Flat timing across the hierarchy | slack >= 0 | func SS +13.4 / +21.9 ps, FF +183.4 / +6.2 ps; shift SS +953.5 / +22.0 ps, FF +1124.6 / +6.8 ps (`make flat-timing`) | func SS +5.5 / +18.8 ps, FF +180.1 / +5.1 ps; shift SS +956.8 / +18.8 ps, FF +1128.1 / +5.1 ps; over tile boundaries setup +77.3 ps (SS), hold +14.2 ps (FF) (`make flat-timing`) | func SS +26.5 / +18.8 ps, FF +183.4 / +5.1 ps; shift SS +917.5 / +18.8 ps, FF +1112.1 / +5.1 ps; over tile boundaries setup +54.7 ps (SS), hold +19.9 ps (FF) (`make flat-timing`) | func SS +24.2 / +17.5 ps, FF +174.4 / +5.1 ps; shift SS +905.9 / +17.5 ps, FF +1100.2 / +5.1 ps; over tile boundaries setup +31.4 ps (SS), hold +7.6 ps (FF) (`make flat-timing`) |
 | Skew within a tile | 60 ps | 18.0 ps (`make skew`) | 29.9 ps derated midpoints (`make skew`) | 29.9 ps (`make skew`) | 29.9 ps (`make skew`) |
-| Skew across the hierarchy | 120 ps | 48.5 ps over 65,785 registers (`make skew`) | 54.3 ps over 65,825 registers (`make skew`) | 47.9 ps over 65,828 registers (`make skew`) | 46.0 ps over 65,828 registers (`make skew`) |
-| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat, 22.4 ps top (runs 9 and 10, `make skew`) | 19.3 ps tile (tile run 19), 34.4 ps flat, over the 30 ps aim at 149 of 12,079 registers (`make skew`), 28.5 ps top (top run 21) | 19.3 ps tile (tile run 24), 20.2 ps flat, none over the 30 ps aim (`make skew`), 19.0 ps top (top run 25) | 19.3 ps tile (tile run 24), 21.6 ps flat, none over the 30 ps aim (`make skew`), 18.2 ps top (top run 28) |
-| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top (runs 9 and 10) | 41.4 ps tile, 35.0 ps top (runs 19 and 21) | 41.4 ps tile, 36.8 ps top (runs 24 and 25) | 41.4 ps tile, 37.0 ps top (runs 24 and 28) |
+| Skew across the hierarchy | 120 ps | 48.5 ps over 65,785 registers (`make skew`) | 54.3 ps over 65,825 registers (`make skew`) | 47.9 ps over 65,828 registers (`make skew`) | 40.5 ps over 65,828 registers (`make skew`) |
+| Port registers from the mean arrival | 37 ps (aim 30) | 8.6 ps tile, 27.0 ps flat, 22.4 ps top (runs 9 and 10, `make skew`) | 19.3 ps tile (tile run 19), 34.4 ps flat, over the 30 ps aim at 149 of 12,079 registers (`make skew`), 28.5 ps top (top run 21) | 19.3 ps tile (tile run 24), 20.2 ps flat, none over the 30 ps aim (`make skew`), 19.0 ps top (top run 25) | 19.3 ps tile (tile run 30), 21.1 ps flat, none over the 30 ps aim (`make skew`), 20.8 ps top (top run 38) |
+| Clock slew at registers | 60 ps at TT | 30.4 ps tile, 34.9 ps top (runs 9 and 10) | 41.4 ps tile, 35.0 ps top (runs 19 and 21) | 41.4 ps tile, 36.8 ps top (runs 24 and 25) | 41.4 ps tile, 37.1 ps top (runs 30 and 38) |
 | Tile utilization | 60% | 57.0% (5,285 um2 of 9,272) | 57.7% (5,350 um2 of 9,278), outline set by the bump rows | as release 1.1 | as release 1.1 |
 | Tile die area (goal) | 9,900 um2 | 9,699 um2 | 9,705 um2 | 9,705 um2 | 9,705 um2 |
 | Top die area (goal) | 114,000 um2 | 111,889 um2 | 111,897 um2 | 111,897 um2 | 111,897 um2 |
 | Tile cells (estimate 37,000) | 50,000 ceiling | 24,704 synthesized | 23,409 synthesized, 32,749 placed | as release 1.1 | as release 1.1 |
-| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | 9,795 synthesized (37,051 placed, 11,519 of them hold buffers) | 9,803 synthesized (40,531 placed, 16,300 of them hold buffers) | 9,803 synthesized (33,063 placed, 8,897 of them hold buffers) |
+| Top's own cells (estimate 24,000) | 20,000 ceiling | 9,795 synthesized (41,346 placed, 17,547 of them hold buffers) | 9,795 synthesized (37,051 placed, 11,519 of them hold buffers) | 9,803 synthesized (40,531 placed, 16,300 of them hold buffers) | 9,803 synthesized (36,421 placed, 10,110 of them hold buffers) |
 | SLVT share per level | 28% | 0% at both levels (`make slvt`) | 0% at both levels (`make slvt`) | 0% at both levels (`make slvt`) | 0% at both levels (`make slvt`) |
-| Virus power | (none) | 36.50 mW per tile, 319.84 mW in all | 31.34 mW per tile (tile run 19), 277.09 mW in all (top run 21) | 31.34 mW per tile (tile run 24), 277.05 mW in all (top run 25) | 31.34 mW per tile (tile run 24), 273.91 mW in all (top run 28) |
-| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6` (open) | 3.03% VDD on `u_tile_5`, 2.98% VSS on `u_tile_0`, the worst of all eight (tile run 19 and one `--only power,ir` run per copy) (open) | as release 1.1 (tile run 24 and one `--only power,ir` run per copy) (open) | as release 1.1 (open) |
-| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS (open) | 0.62% VDD, 0.69% VSS (top run 21, open) | 0.70% VDD, 0.70% VSS (top run 25, open) | 0.68% VDD, 0.67% VSS (top run 28, open) |
-| Sum of the two drops | 2.4% | 4.89% VDD, 4.57% VSS (open) | 3.65% VDD (`u_tile_5`), 3.67% VSS (`u_tile_0`) (`make ir-sum`, open) | 3.73% VDD (`u_tile_5`), 3.67% VSS (`u_tile_0`) (`make ir-sum`, open) | 3.71% VDD (`u_tile_5`), 3.65% VSS (`u_tile_0`) (`make ir-sum`, open) |
+| Virus power | (none) | 36.50 mW per tile, 319.84 mW in all | 31.34 mW per tile (tile run 19), 277.09 mW in all (top run 21) | 31.34 mW per tile (tile run 24), 277.05 mW in all (top run 25) | 31.34 mW per tile (tile run 30), 277.71 mW in all (top run 38) |
+| Static IR drop, tile share | 1.8% at virus power | 4.18% VDD, 3.11% VSS on `u_tile_6` (open) | 3.03% VDD on `u_tile_5`, 2.98% VSS on `u_tile_0`, the worst of all eight (tile run 19 and one `--only power,ir` run per copy) (open) | as release 1.1 (tile run 24 and one `--only power,ir` run per copy) (open) | as release 1.1 (tile run 30 and one `--only power,ir` run per copy) (open) |
+| Static IR drop, top share | 0.6% at virus power | 0.71% VDD, 0.81% VSS (open) | 0.62% VDD, 0.69% VSS (top run 21, open) | 0.70% VDD, 0.70% VSS (top run 25, open) | 0.59% VDD, 0.61% VSS (top run 38; VSS open) |
+| Sum of the two drops | 2.4% | 4.89% VDD, 4.57% VSS (open) | 3.65% VDD (`u_tile_5`), 3.67% VSS (`u_tile_0`) (`make ir-sum`, open) | 3.73% VDD (`u_tile_5`), 3.67% VSS (`u_tile_0`) (`make ir-sum`, open) | 3.62% VDD (`u_tile_5`), 3.59% VSS (`u_tile_0`) (`make ir-sum`, open) |
 | Scan chains | 400 flops of one clock | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains shift (`make check-scan`) | 381 (tile), 355 (top's own), 87 on reg_clk; 175 chains and 65,911 scan flops shift (`make check-scan`) | as release 1.2; 175 chains and 65,911 scan flops shift (`make check-scan`) |
 | Channels between tiles | 10 um | 6.13 um | 6.07 um | 6.07 um | 6.07 um |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels (runs 19 and 21) | 100% and 100% at both levels (runs 24 and 25) | 100% and 100% at both levels (runs 24 and 28) |
-| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 by the design's own testbench alone), 29/30 and 20/20 at the top | 30/30 and 20/20 at the tile (29/30 by its own testbench alone), 29/30 and 20/20 at the top (runs 19 and 21) | 30/30 and 20/20 at the tile, 29/30 and 19/20 at the top (runs 24 and 25) | 30/30 and 20/20 at the tile (run 24), 29/30 and 19/20 at the top (run 28) |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels (runs 19 and 21) | 100% and 100% at both levels (runs 24 and 25) | 100% and 100% at both levels (runs 30 and 38) |
+| Mutants | 85% and 70% | 30/30 and 20/20 at the tile (29/30 by the design's own testbench alone), 29/30 and 20/20 at the top | 30/30 and 20/20 at the tile (29/30 by its own testbench alone), 29/30 and 20/20 at the top (runs 19 and 21) | 30/30 and 20/20 at the tile, 29/30 and 19/20 at the top (runs 24 and 25) | 30/30 and 20/20 at the tile (run 30), 29/30 and 19/20 at the top (run 38) |
 
 The tile's drop at each of the eight alignments is in [Tile grid](runs/tile_grid.rst) for release 1.0, in [Release 1.1](runs/release_1_1.rst) for release 1.1 and in [Release 1.2](runs/release_1_2.rst) for release 1.2. Per-rail
 IR maps of the virus run: [tile VDD](doc/images/ir_phv_tile_VDD.png),
-[tile VSS](doc/images/ir_phv_tile_VSS.png) (as `u_tile_5`, tile run 24),
-[top VDD](doc/images/ir_phv_top_VDD.png), [top VSS](doc/images/ir_phv_top_VSS.png) (top run 25). Report excerpts are in
+[tile VSS](doc/images/ir_phv_tile_VSS.png) (as `u_tile_5`, tile runs 24 and 30, which drew them alike),
+[top VDD](doc/images/ir_phv_top_VDD.png), [top VSS](doc/images/ir_phv_top_VSS.png) (top run 38). Report excerpts are in
 `runs/excerpts/`, the run table and records in [runs/](runs/README.rst).
 
 ## Layout
