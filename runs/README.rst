@@ -1043,3 +1043,13 @@ decided something is linked in the last column.
      - 0
      - 4,506 (own cells)
      - `M9 over the whole top <top_grid.rst>`_
+   * - SO39
+     - top
+     - sign-off, whole, on R46 at ``41049f8`` (the main build folder, its own output folder), beside CI; OPEN on ``ir`` (VDD 0.587% passes, VSS 0.611%) and ``levels``, 28 passed, record 20 of 20 against run 38's figures
+     - +24.2
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 4,506 (own cells)
+     - `M9 over the whole top <top_grid.rst>`_

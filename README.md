@@ -59,8 +59,8 @@ Closed in release 1.2, in its release run:
   (`make handoff-check`).
 - CI: `.ci/run` with an empty HOME and only the system's paths passed 24 of 24 in 741 s on a clean
   clone of commit `d7cd3f5`, beside the release run, and in 533 s on a clean clone of `80c2adc`
-  (the release records) on a quiet machine. On main it passed 24 of 24 in 903 s on a clean clone
-  of `8e6ca65`, beside top sign-off run 29.
+  (the release records) on a quiet machine. On main it passed 24 of 24 in 999 s on a clean clone
+  of `41049f8` (the records of top run 38), beside top sign-off run 39.
 
 Open, each a row in `signoff/pending`:
 
@@ -85,7 +85,8 @@ went, and the worst points lie over `u_tile_3`, where the third M7 set took VDD 
 The top (R46, 10,110 hold buffers) was laid out on a new machine, whose build folder was
 rebuilt from the sources, and its whole sign-off (top run 38, on commit `d387d79` in the main
 build folder, beside tile run 30 on the same tile as release 1.2) is SIGNOFF OPEN on `ir` and
-`levels`, 27 passed and its figure record written: setup +24.2 ps at SS, hold +5.4 ps at FF
+`levels`, 27 passed and its figure record written (run 39 on the same layout: 28 passed, record
+20 of 20): setup +24.2 ps at SS, hold +5.4 ps at FF
 (inside the register port's scan path), worst slew 0.241 ns, clock slew 37.1 ps, port registers
 within 20.8 ps, virus power 277.71 mW (the top's own 27.0 mW). Its IR drop is 0.59% on VDD and
 0.61% on VSS, against 0.68% and 0.67% on R43 (run 28), release 1.2's 0.70% and 0.70% and release
