@@ -22,8 +22,8 @@ source $::env(FLOW_DIR)/bumps.tcl
 # widest the deck allows for those layers, on a 6 um pitch (a pair takes 5 um), which adds about 8% of
 # M8/M9 metal over 1.6 um straps on a 5.2 um pitch.
 # M5 pairs stand 2.7 um apart, so that no cell of the head or tail lies more than about 1.35 um along
-# its row's M1/M2 rails (18 nm wide) from a riser to M5. At 5.4 um a clock leaf buffer midway between
-# two pairs dropped about 1.8 mV on the rails alone, over the 2.3 mV that the grid above brought to it.
+# its row's M1/M2 rails (18 nm wide) from a riser to M5, the rails being the costliest part of the drop
+# at a cell midway between two pairs.
 set top_m5 {0.504 0.1 2.7 0.3}
 set top_m6 {0.544 0.1 5.4 4.473}
 set top_m7 {0.544 0.128 4.32 0.2}

@@ -79,9 +79,7 @@ margin, after global routing and in the ECO (`4a450c0`, [Hold padding of the top
 register-port repair](runs/top_hold_padding.rst)), with the top's M5 pairs 2.7 um apart in place of
 5.4 um (`367b339`) and three sets of M7 pairs over the tile row in place of two (`d387d79`)
 ([M9 over the whole top](runs/top_grid.rst), section "Denser M5 in the head and more M7 over the
-tiles"). The RTL and the tile are release 1.2's. At 5.4 um a clock leaf buffer midway between two
-M5 pairs in the head dropped about 1.8 mV on its rails alone; with the denser M5 the head's peaks
-went, and the worst points lie over `u_tile_3`, where the third M7 set took VDD under the share.
+tiles"). The RTL and the tile are release 1.2's, and the top's worst IR points lie over `u_tile_3`.
 The top (R46, 10,110 hold buffers) was laid out on a new machine, whose build folder was
 rebuilt from the sources, and its whole sign-off (top run 38, on commit `d387d79` in the main
 build folder, beside tile run 30 on the same tile as release 1.2) is SIGNOFF OPEN on `ir` and
